@@ -1,0 +1,120 @@
+Flandreau-DRU design review
+===========================
+
+The architecture plan was reviewed against the requirements before any design
+work. The review worked concrete cases through the plan and recomputed its
+budgets. These held: the throughput budget of about 2.13 cycles a pixel, the
+246 bits of moment sums, 24 products a plane in the solver, the two-deep
+segment-table bypass, a single pending merge in the labeler, the pin counts of
+211 on the south edge and 21 on the west, and the I/O margins. Eight faults were
+shown on the first reading and two more on a second reading of the plan. Each
+is fixed in the plan and in the block specification, and each is covered by the
+testbench run or sign-off run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - 1
+     - The previous-row word was planned at 25 bits a pixel, but disparity,
+       label, fill label and two valid bits need 28. Five pixels then take 140
+       of the 128 bits.
+     - high
+     - One 7-bit label field a pixel, holding its own label or its fill label,
+       with one label valid bit. A pixel takes 20 bits and a word 100 of 128.
+     - ``+test=workload`` and ``+test=narrow``, with fill labels from the row
+       above compared with the model
+   * - 2
+     - At a width of 5, the top-neighbour word of row 0 is written after
+       pixel (0, 1) has read it, and that pixel sees data of the previous
+       stripe or from power-up. All widths below about 12 fail.
+     - high
+     - Words not yet written are forwarded to the top-neighbour path, and the
+       minimum width is 16, with WIDTH clamped to it.
+     - ``+test=narrow`` at width 16 over several rows, with links and merges
+       through the row above
+   * - 3
+     - The width changes from 1280 to 640 during stripe k. The right row of
+       stripe k+1, prefetched during pass two, is framed at the old width, so
+       each right row of stripe k+1 is one row late.
+     - high
+     - The right-row writer keeps its own configuration copy for the stripe it
+       loads, and pass one adopts that copy as the stripe's shadow
+       configuration.
+     - ``+test=config``, changing width and thresholds between stripes while
+       the prefetch runs
+   * - 4
+     - Equivalence entries of an earlier stripe stay live. An allocation and a
+       pending merge write the same stale entry, and the fold adds entries
+       above this stripe's allocation count into live roots.
+     - high
+     - The equivalence table returns to identity at each stripe start, the
+       merge compare is limited to allocated labels with the allocation's
+       write winning, and the fold and solve stop at the allocation count.
+     - ``+test=full_table`` (a full-table stripe followed by one with few
+       labels, and an allocation in the cycle after a merge), and
+       ``+test=reset_min`` on RTL and netlist from random and all-ones states
+   * - 5
+     - Clock gates keyed only to the phase freeze the evaluator's last results
+       at the change to pass one, and a core reset in another phase never
+       reaches a gated bank. Stale words then leave the block after the reset.
+     - high
+     - A gate is enabled while its phase is active, while its bank holds a
+       valid beat, or while the synchronized reset is asserted. The minimum
+       reset length counts the gate latency.
+     - ``+test=workload`` and ``+test=stall`` with back-to-back stripes and
+       every result word and TLAST checked, and ``+test=reset_core`` with a
+       core reset in each phase followed by a clean stripe
+   * - 6
+     - With all labels in use, an unlabeled surviving neighbour still counts
+       as connected, and the next pixel merges a live segment into label 0 or
+       into a stale label.
+     - high
+     - A neighbour connects only when it holds a label.
+     - ``+test=full_table`` with overflow pixels beside labeled ones, compared
+       with the model, and UNLABELED checked
+   * - 7
+     - One feed point per rail at a 50 um pitch gives about 3.5% static drop
+       at the average 2.1 W/mm², above the 3% limit, and about twice that
+       beside the segment-table cluster at 14 W/mm².
+     - high
+     - A bump array of each rail at 50 um, with 16 um pads modelled as feed
+       points on every M9 strap beneath them and one bump of each rail over
+       the segment-table cluster. The integration notes state the bump plan.
+     - Sign-off IR drop run of the first full layout with these power
+       sources, and its drop map kept with the run record (planned, not run
+       yet)
+   * - 8
+     - The kit's macro Liberty charges 1.345 pJ per edge on all eleven macro
+       clock pins, about 30 mW if they run free, and sign-off adds the stated
+       macro power on top.
+     - medium
+     - Macro clocks are gated in their wrappers while the port is idle. The
+       first placed power run shows how the two figures combine, and the
+       grid is sized for the sum.
+     - Sign-off power run of the first full layout, with the macro rows quoted
+       in its run record (planned, not run yet)
+   * - 9
+     - Prefetching the next right row fixes that stripe's configuration too
+       early, and a stale prefetched row and its copy survive a re-enable after
+       an AXI4-Lite reset. All later rows are then misframed.
+     - high
+     - A stripe's configuration is taken at its first right beat, with
+       STATUS.NEXT_CFG showing that the copy is held. Any prefetched row and
+       copy are discarded when ENABLE falls, and both sources restart at a
+       stripe's first pixel.
+     - ``+test=config`` and ``+test=reset_axil``, with the AXI4-Lite reset
+       during the prefetch
+   * - 10
+     - A core reset alone loses the prefetched right row, and the block
+       restarts by itself while ENABLE is still 1. Left row y is then paired
+       with right row y+1 and no error is flagged.
+     - high
+     - After a core reset the stream TREADYs stay low until ENABLE is
+       written 0 and then 1, and STATUS.RESTART reads 1 meanwhile.
+     - ``+test=restart`` and ``+test=reset_core``

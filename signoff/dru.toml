@@ -1,0 +1,45 @@
+include = "signoff/dru.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/results/asap7/dru/base/1_synth.v"
+odb = "build/flow/results/asap7/dru/base/6_final.odb"
+gds = "build/flow/results/asap7/dru/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dru_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously outside and pass a two-flop synchronizer in their own domain"
