@@ -4,9 +4,9 @@ patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/dru/base/1_synth.v"
-odb = "build/flow/results/asap7/dru/base/6_final.odb"
-gds = "build/flow/results/asap7/dru/base/6_final.gds"
+synth = "build/results/asap7/dru/base/1_2_yosys.v"
+odb = "build/results/asap7/dru/base/6_final.odb"
+gds = "build/results/asap7/dru/base/6_final.gds"
 
 # MODES
 [[mode]]
