@@ -13,7 +13,16 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place ci-flow check-floorplan vt-mix timing-place elapsed clean
+.PHONY: ci bench early synth floorplan place ci-flow check-floorplan vt-mix timing-place elapsed clean
+
+# CONTINUOUS INTEGRATION
+ci: bench ci-flow early
+
+bench:
+	signoff run signoff/dru.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(NUM_CORES)
+
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/dru.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(NUM_CORES)
 
 # FLOW STAGES
 synth:

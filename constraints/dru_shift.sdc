@@ -43,37 +43,35 @@ set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_edge -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
-# STREAM INTERFACES
-set stream_inputs [get_ports {
+# FUNCTIONAL PORTS
+# The tester drives and strobes the functional pins in shift mode with the scan pins' budget.
+set stream_ports_in [get_ports {
   s_axis_left_tdata[*] s_axis_left_tvalid s_axis_left_tlast
   s_axis_right_tdata[*] s_axis_right_tvalid s_axis_right_tlast
   m_axis_result_tready
 }]
-set stream_outputs [get_ports {
+set stream_ports_out [get_ports {
   s_axis_left_tready s_axis_right_tready
   m_axis_result_tdata[*] m_axis_result_tvalid m_axis_result_tlast
 }]
+set_input_delay {*}$core_edge -max 2000 $stream_ports_in
+set_input_delay {*}$core_edge -min 0 $stream_ports_in
+set_output_delay {*}$core_edge -max 2000 $stream_ports_out
+set_output_delay {*}$core_edge -min 0 $stream_ports_out
 
-set_input_delay {*}$core_edge -max 400 $stream_inputs
-set_input_delay {*}$core_edge -min 0 $stream_inputs
-set_output_delay {*}$core_edge -max 450 $stream_outputs
-set_output_delay {*}$core_edge -min 0 $stream_outputs
-
-# AXI4-LITE
-set axil_inputs [get_ports {
+set axil_ports_in [get_ports {
   s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
   s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready
 }]
-set axil_outputs [get_ports {
+set axil_ports_out [get_ports {
   s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
   s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid
 }]
-
 set axil_edge [at_mean_arrival axil_clk]
-set_input_delay {*}$axil_edge -max 1000 $axil_inputs
-set_input_delay {*}$axil_edge -min 0 $axil_inputs
-set_output_delay {*}$axil_edge -max 1000 $axil_outputs
-set_output_delay {*}$axil_edge -min 0 $axil_outputs
+set_input_delay {*}$axil_edge -max 2000 $axil_ports_in
+set_input_delay {*}$axil_edge -min 0 $axil_ports_in
+set_output_delay {*}$axil_edge -max 2000 $axil_ports_out
+set_output_delay {*}$axil_edge -min 0 $axil_ports_out
 
 # RESETS
 # rst_n and axil_rst_n are asserted asynchronously and each feeds only the first stage of its two-flop synchronizer. The zero input delay only gives the pin a launching clock, so the endpoint counts as constrained. The bounds below replace the clock relation.

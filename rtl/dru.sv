@@ -53,18 +53,22 @@ module dru import dru_pkg::*; #(
 
   // RESETS
   logic rst;
+  logic rst_early;
   logic axil_rst;
+  logic axil_rst_early;
 
   dru_reset_sync core_reset_sync (
     .clk      (clk),
-    .rst_in_n (rst_n),
-    .rst      (rst)
+    .rst_in_n  (rst_n),
+    .rst_early (rst_early),
+    .rst       (rst)
   );
 
   dru_reset_sync axil_reset_sync (
     .clk      (axil_clk),
-    .rst_in_n (axil_rst_n),
-    .rst      (axil_rst)
+    .rst_in_n  (axil_rst_n),
+    .rst_early (axil_rst_early),
+    .rst       (axil_rst)
   );
 
   // NETS
@@ -184,6 +188,7 @@ module dru import dru_pkg::*; #(
   ) regs (
     .axil_clk        (axil_clk),
     .rst             (axil_rst),
+    .rst_early       (axil_rst_early),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
@@ -218,6 +223,7 @@ module dru import dru_pkg::*; #(
   ) left_skid (
     .clk        (clk),
     .rst        (rst),
+    .rst_early  (rst_early),
     .in_data    (s_axis_left_tdata[19:0]),
     .in_valid   (s_axis_left_tvalid),
     .in_last    (s_axis_left_tlast),
@@ -235,6 +241,7 @@ module dru import dru_pkg::*; #(
   ) right_skid (
     .clk        (clk),
     .rst        (rst),
+    .rst_early  (rst_early),
     .in_data    (s_axis_right_tdata[11:0]),
     .in_valid   (s_axis_right_tvalid),
     .in_last    (s_axis_right_tlast),

@@ -4,6 +4,7 @@ module dru_axil_regs import dru_pkg::*; #(
 ) (
   input  logic        axil_clk,
   input  logic        rst,
+  input  logic        rst_early,
 
   // WRITE CHANNELS
   input  logic [11:0] s_axil_awaddr,
@@ -103,8 +104,8 @@ module dru_axil_regs import dru_pkg::*; #(
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       s_axil_bvalid <= bvalid_next;
-      s_axil_awready <= !aw_held_next && !bvalid_next;
-      s_axil_wready <= !w_held_next && !bvalid_next;
+      s_axil_awready <= !rst_early && !aw_held_next && !bvalid_next;
+      s_axil_wready <= !rst_early && !w_held_next && !bvalid_next;
     end
   end
 
@@ -251,7 +252,7 @@ module dru_axil_regs import dru_pkg::*; #(
       s_axil_arready <= 1'b0;
     end else begin
       s_axil_rvalid <= rvalid_next;
-      s_axil_arready <= !rvalid_next;
+      s_axil_arready <= !rst_early && !rvalid_next;
     end
   end
 

@@ -4,6 +4,7 @@ module dru_skid #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_early,
 
   // PIN SIDE
   input  logic [DATA_WIDTH-1:0] in_data,
@@ -108,7 +109,7 @@ module dru_skid #(
     if (rst) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= open && room;
+      in_ready <= !rst_early && open && room;
     end
   end
 

@@ -17,6 +17,26 @@ sdc = ["constraints/dru_func.sdc"]
 name = "shift"
 sdc = ["constraints/dru_shift.sdc"]
 
+# SHIFT-MODE PORTS
+# The tester drives and strobes the functional pins with the scan pins' budget while the chains shift.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

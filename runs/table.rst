@@ -1,0 +1,28 @@
+Run table
+=========
+
+Setup and hold at SS (0.63 V, 100 C) in func mode unless noted. Area is the
+standard-cell and macro area over the core. A dash means the stage was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01 (SEG_DEPTH 128)
+     - 2f2b43b
+     - detailed placement
+     - -125.6
+     - -4,554
+     - -
+     - -
+     - -
+     - 12,168 (53.8%)
