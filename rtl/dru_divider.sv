@@ -1,4 +1,4 @@
-// Radix-4 restoring divider, truncating toward zero and saturating to the quotient field.
+// Radix-2 restoring divider, truncating toward zero and saturating to the quotient field.
 module dru_divider #(
   parameter int MAGNITUDE_WIDTH = 89,
   parameter int SHIFT           = 16,
@@ -11,21 +11,19 @@ module dru_divider #(
   input  logic [MAGNITUDE_WIDTH-1:0] load_magnitude,
   input  logic                       start,
   input  logic [75:0]                divisor,
-  input  logic [77:0]                divisor_triple,
   output logic                       done,
   output logic [QUOTIENT_WIDTH-1:0]  quotient
 );
 
   localparam int SCALED_WIDTH = MAGNITUDE_WIDTH + SHIFT;
-  localparam int STEPS        = 14;
+  localparam int STEPS        = 28;
 
   localparam logic [QUOTIENT_WIDTH-1:0] QUOTIENT_MAX = {1'b0, {(QUOTIENT_WIDTH-1){1'b1}}};
   localparam logic [QUOTIENT_WIDTH-1:0] QUOTIENT_MIN = {1'b1, {(QUOTIENT_WIDTH-1){1'b0}}};
-  localparam logic [27:0]               LIMIT        = 28'(QUOTIENT_MIN);
 
   // LOAD
-  // The top part of the scaled magnitude can reach the divisor. The first digit is then 3, which
-  // puts the quotient above both field limits, so no separate overflow check is needed.
+  // The top part of the scaled magnitude can reach the divisor. The first quotient bit is then
+  // set, which puts the quotient above both field limits, so no separate overflow check is needed.
   logic                    negative;
   logic [SCALED_WIDTH-1:0] scaled;
   logic [75:0]             partial;
@@ -36,43 +34,28 @@ module dru_divider #(
   // STEP
   logic        running;
   logic        finish;
-  logic [3:0]  count;
-  logic [77:0] shifted;
-  logic [78:0] difference_one;
-  logic [78:0] difference_two;
-  logic [78:0] difference_three;
-  logic [1:0]  digit;
-  logic [75:0] remainder;
+  logic        settle;
+  logic [4:0]  count;
+  logic [76:0] shifted;
+  logic [77:0] difference;
+  logic        fits;
 
-  assign shifted          = {partial, digits[27:26]};
-  assign difference_one   = {1'b0, shifted} - {3'b0, divisor};
-  assign difference_two   = {1'b0, shifted} - {2'b0, divisor, 1'b0};
-  assign difference_three = {1'b0, shifted} - {1'b0, divisor_triple};
+  assign shifted    = {partial, digits[27]};
+  assign difference = {1'b0, shifted} - {2'b0, divisor};
+  assign fits       = !difference[77];
 
-  always_comb begin
-    if (!difference_three[78]) begin
-      digit     = 2'd3;
-      remainder = difference_three[75:0];
-    end else if (!difference_two[78]) begin
-      digit     = 2'd2;
-      remainder = difference_two[75:0];
-    end else if (!difference_one[78]) begin
-      digit     = 2'd1;
-      remainder = difference_one[75:0];
-    end else begin
-      digit     = 2'd0;
-      remainder = shifted[75:0];
-    end
-  end
-
+  // After the last step the quotient bits are complemented in place for a negative result, and
+  // the increment that completes the negation is left to the next stage.
   always_ff @(posedge clk) begin
     if (load) begin
       negative <= load_negative;
       partial  <= 76'(scaled >> 28);
       digits   <= scaled[27:0];
     end else if (start || running) begin
-      partial  <= remainder;
-      digits   <= {digits[25:0], digit};
+      partial  <= fits ? difference[75:0] : shifted[75:0];
+      digits   <= {digits[26:0], fits};
+    end else if (finish) begin
+      digits[QUOTIENT_WIDTH-1:0] <= digits[QUOTIENT_WIDTH-1:0] ^ {QUOTIENT_WIDTH{negative}};
     end
   end
 
@@ -80,42 +63,42 @@ module dru_divider #(
     if (rst) begin
       running <= 1'b0;
       finish  <= 1'b0;
+      settle  <= 1'b0;
+      done    <= 1'b0;
       count   <= '0;
     end else begin
-      finish <= running && (count == 4'(STEPS - 1));
+      finish <= running && (count == 5'(STEPS - 1));
+      settle <= finish;
+      done   <= settle;
       if (start) begin
         running <= 1'b1;
-        count   <= 4'd1;
+        count   <= 5'd1;
       end else if (running) begin
-        running <= count != 4'(STEPS - 1);
-        count   <= count + 4'd1;
+        running <= count != 5'(STEPS - 1);
+        count   <= count + 5'd1;
       end
     end
   end
 
   // SATURATE AND SIGN
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      done <= 1'b0;
-    end else begin
-      done <= finish;
-    end
-  end
+  logic saturate;
 
   always_ff @(posedge clk) begin
     if (finish) begin
       if (!negative) begin
-        if (digits >= LIMIT) begin
-          quotient <= QUOTIENT_MAX;
-        end else begin
-          quotient <= digits[QUOTIENT_WIDTH-1:0];
-        end
+        saturate <= |digits[27:QUOTIENT_WIDTH-1];
       end else begin
-        if (digits > LIMIT) begin
-          quotient <= QUOTIENT_MIN;
-        end else begin
-          quotient <= -digits[QUOTIENT_WIDTH-1:0];
-        end
+        saturate <= (|digits[27:QUOTIENT_WIDTH]) || (digits[QUOTIENT_WIDTH-1] && (|digits[QUOTIENT_WIDTH-2:0]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settle) begin
+      if (saturate) begin
+        quotient <= negative ? QUOTIENT_MIN : QUOTIENT_MAX;
+      end else begin
+        quotient <= digits[QUOTIENT_WIDTH-1:0] + QUOTIENT_WIDTH'(negative);
       end
     end
   end

@@ -48,8 +48,12 @@ module dru_solver (
   localparam logic [3:0] DEST_DB   = 4'd9;
   localparam logic [3:0] DEST_DC   = 4'd10;
 
-  localparam logic [4:0] LAST_SLOT = 5'd23;
-  localparam logic [4:0] READ_SLOT = 5'd22;
+  // A root occupies 36 slots: 24 products, then idle slots so that the radix-2 dividers of one
+  // root finish before the next root loads its first numerator. RESULT_SLOT follows the last
+  // product, while the entry register still holds the root's sums.
+  localparam logic [5:0] LAST_SLOT   = 6'd35;
+  localparam logic [5:0] READ_SLOT   = 6'd33;
+  localparam logic [5:0] RESULT_SLOT = 6'd23;
 
   // SEQUENCE
   state_t     state;
@@ -92,148 +96,173 @@ module dru_solver (
 
   assign busy = (state != IDLE) || solve_done;
 
-  // ENTRY REGISTER
-  sums_t entry;
-  logic  fold_second;
-  logic  fold_from_sum;
-  sums_t fold_sum;
-  logic  root_load;
+  // LOOKUP
+  // The fold and the root scan both sweep the labels in order. The equivalence lookup is
+  // registered before any decision, so the table's mux tree never reaches the macro ports.
+  logic [7:0] probe_label;
+  logic       probe_more;
+  logic       look_valid;
+  logic [6:0] look_label;
+  logic [6:0] look_root;
+  logic       look_is_root;
+  logic       look_taken;
+  logic       look_advance;
+
+  assign lookup_label = probe_label[6:0];
+  assign probe_more   = probe_label < label_count;
+  assign look_advance = !look_valid || look_taken;
 
   always_ff @(posedge clk_solve) begin
-    if (fold_second && fold_from_sum) begin
-      entry <= fold_sum;
-    end else if (fold_second || root_load) begin
-      entry <= rd_data;
+    if (rst || solve_start || fold_finished) begin
+      probe_label <= '0;
+      look_valid  <= 1'b0;
+    end else if (look_advance) begin
+      look_valid <= (state != IDLE) && probe_more;
+      if ((state != IDLE) && probe_more) begin
+        probe_label <= probe_label + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_solve) begin
+    if (look_advance) begin
+      look_label   <= probe_label[6:0];
+      look_root    <= lookup_root;
+      look_is_root <= lookup_root == probe_label[6:0];
     end
   end
 
   // FOLD
-  // A label reads its root first and then its own entry, which goes straight into the adder. The sum
-  // register keeps the last written root. A root read up to the edge of that write returns the old
-  // word, so a later label of the same root loads the register instead of the macro word.
-  logic [7:0] fold_label;
-  logic       fold_active;
+  // A label reads its root and then its own entry, and the sum is written four cycles after the
+  // issue. A root read before that write returns the old word. The label issued two cycles
+  // later takes the sum register instead, and one that would issue three cycles later with the
+  // same root waits a cycle, because the sum register is overwritten before its root word arrives.
+  sums_t      entry;
+  sums_t      fold_sum;
   logic       fold_issue;
   logic       fold_skip;
-  logic [6:0] fold_root;
-  logic [6:0] fold_entry_label;
+  logic       fold_second;
+  logic [6:0] fold_second_label;
+  logic       fold_wait;
+  logic       fold_load;
   logic       fold_add;
-  logic [6:0] fold_add_root;
   logic       fold_write;
-  logic       fold_sum_known;
-  logic [6:0] fold_sum_root;
-  sums_t      fold_entry;
+  logic [6:0] fold_wait_root;
+  logic [6:0] fold_load_root;
+  logic [6:0] fold_add_root;
+  logic [6:0] fold_write_root;
+  logic       fold_from_sum;
+  logic       fold_hazard;
 
-  assign fold_active   = (state == FOLD) && !fold_second && (fold_label < label_count);
-  assign fold_issue    = fold_active && (lookup_root != fold_label[6:0]);
-  assign fold_skip     = fold_active && (lookup_root == fold_label[6:0]);
-  assign fold_finished = !fold_active && !fold_second && !fold_add && !fold_write;
+  assign fold_hazard   = fold_add && (fold_add_root == look_root);
+  assign fold_issue    = (state == FOLD) && look_valid && !look_is_root && !fold_second && !fold_hazard;
+  assign fold_skip     = (state == FOLD) && look_valid && look_is_root;
+  assign fold_finished = (state == FOLD) && !probe_more && !look_valid && !fold_second && !fold_wait &&
+                         !fold_load && !fold_add && !fold_write;
+  assign fold_from_sum = fold_write && (fold_write_root == fold_load_root);
 
   always_ff @(posedge clk_solve) begin
     if (rst) begin
-      fold_label     <= '0;
-      fold_second    <= 1'b0;
-      fold_add       <= 1'b0;
-      fold_write     <= 1'b0;
-      fold_sum_known <= 1'b0;
+      fold_second <= 1'b0;
+      fold_wait   <= 1'b0;
+      fold_load   <= 1'b0;
+      fold_add    <= 1'b0;
+      fold_write  <= 1'b0;
     end else begin
-      if (solve_start) begin
-        fold_label     <= '0;
-        fold_sum_known <= 1'b0;
-      end else if (fold_issue || fold_skip) begin
-        fold_label <= fold_label + 8'd1;
-      end
       fold_second <= fold_issue;
-      fold_add    <= fold_second;
+      fold_wait   <= fold_issue;
+      fold_load   <= fold_wait;
+      fold_add    <= fold_load;
       fold_write  <= fold_add;
-      if (fold_add) begin
-        fold_sum_known <= 1'b1;
-      end
     end
   end
-
-  assign fold_from_sum = fold_sum_known && (fold_sum_root == fold_root);
 
   always_ff @(posedge clk_solve) begin
     if (fold_issue) begin
-      fold_root        <= lookup_root;
-      fold_entry_label <= fold_label[6:0];
+      fold_second_label <= look_label;
+      fold_wait_root    <= look_root;
     end
-    if (fold_second) begin
-      fold_add_root <= fold_root;
-    end
+    fold_load_root  <= fold_wait_root;
+    fold_add_root   <= fold_load_root;
+    fold_write_root <= fold_add_root;
   end
 
-  assign fold_entry = rd_data;
-
+  // The adder sees the macro word and the entry register only, with no select after it.
   always_ff @(posedge clk_solve) begin
-    if (fold_add) begin
-      fold_sum_root <= fold_add_root;
-      fold_sum.n    <= entry.n   + fold_entry.n;
-      fold_sum.sx   <= entry.sx  + fold_entry.sx;
-      fold_sum.sy   <= entry.sy  + fold_entry.sy;
-      fold_sum.sd   <= entry.sd  + fold_entry.sd;
-      fold_sum.sxx  <= entry.sxx + fold_entry.sxx;
-      fold_sum.syy  <= entry.syy + fold_entry.syy;
-      fold_sum.sxy  <= entry.sxy + fold_entry.sxy;
-      fold_sum.sxd  <= entry.sxd + fold_entry.sxd;
-      fold_sum.syd  <= entry.syd + fold_entry.syd;
-    end
+    fold_sum.n   <= entry.n   + rd_data[15:0];
+    fold_sum.sx  <= entry.sx  + rd_data[40:16];
+    fold_sum.sy  <= entry.sy  + rd_data[60:41];
+    fold_sum.sd  <= entry.sd  + rd_data[88:61];
+    fold_sum.sxx <= entry.sxx + rd_data[123:89];
+    fold_sum.syy <= entry.syy + rd_data[147:124];
+    fold_sum.sxy <= entry.sxy + rd_data[176:148];
+    fold_sum.sxd <= entry.sxd + rd_data[213:177];
+    fold_sum.syd <= entry.syd + rd_data[245:214];
   end
 
   // ROOT SCAN
-  logic [7:0] scan_label;
-  logic       scan_step;
-  logic       root_found;
-  logic [6:0] root_label;
   logic       root_take;
-  logic [6:0] load_label;
+  logic       root_wait;
+  logic       root_load;
+  logic [6:0] take_label;
   logic [1:0] roots_in_flight;
   logic       issuing;
-  logic [4:0] slot;
+  logic [5:0] slot;
   logic       plane_write;
 
-  assign lookup_label = (state == FOLD) ? fold_label[6:0] : scan_label[6:0];
-
-  assign scan_step      = (state == SOLVE) && (scan_label < label_count) && (!root_found || root_take);
-  assign root_take      = root_found && (issuing ? (slot == READ_SLOT) : !root_load);
-  assign solve_finished = (scan_label == label_count) && !root_found && (roots_in_flight == 2'd0);
+  assign root_take      = (state == SOLVE) && look_valid && look_is_root &&
+                          (issuing ? (slot == READ_SLOT) : !(root_wait || root_load));
+  assign look_taken     = fold_issue || fold_skip || ((state == SOLVE) && look_valid && (!look_is_root || root_take));
+  assign solve_finished = !probe_more && !look_valid && !root_wait && !root_load && (roots_in_flight == 2'd0);
 
   always_ff @(posedge clk_solve) begin
     if (rst) begin
-      scan_label      <= '0;
-      root_found      <= 1'b0;
+      root_wait       <= 1'b0;
       root_load       <= 1'b0;
       roots_in_flight <= '0;
     end else begin
-      if (solve_start) begin
-        scan_label <= '0;
-      end else if (scan_step) begin
-        scan_label <= scan_label + 8'd1;
-      end
-      if (scan_step) begin
-        root_found <= lookup_root == scan_label[6:0];
-      end else if (root_take) begin
-        root_found <= 1'b0;
-      end
-      root_load <= root_take;
+      root_wait       <= root_take;
+      root_load       <= root_wait;
       roots_in_flight <= roots_in_flight + 2'(root_take) - 2'(plane_write);
     end
   end
 
   always_ff @(posedge clk_solve) begin
-    if (scan_step) begin
-      root_label <= scan_label[6:0];
-    end
     if (root_take) begin
-      load_label <= root_label;
+      take_label <= look_label;
     end
   end
 
-  // READ AND WRITE PORTS
-  logic [6:0]  plane_label;
-  logic        plane_valid;
-  logic        fallback;
+  always_ff @(posedge clk_solve) begin
+    if (fold_load && fold_from_sum) begin
+      entry <= fold_sum;
+    end else if (fold_load || root_load) begin
+      entry <= rd_data;
+    end
+  end
+
+  // READ PORT
+  // Address and enable leave from flops, decided a cycle ahead of the macro edge.
+  always_ff @(posedge clk_solve) begin
+    if (rst) begin
+      rd_en <= 1'b0;
+    end else begin
+      rd_en <= fold_issue || fold_second || root_take;
+    end
+  end
+
+  always_ff @(posedge clk_solve) begin
+    if (fold_issue || root_take) begin
+      rd_addr <= look_root;
+    end else if (fold_second) begin
+      rd_addr <= fold_second_label;
+    end
+  end
+
+  // WRITE PORT
+  logic [6:0]  write_label;
+  logic        write_valid;
+  logic        write_slopes;
   logic [23:0] quotient_a;
   logic [23:0] quotient_b;
   logic [26:0] quotient_c;
@@ -241,26 +270,23 @@ module dru_solver (
   logic [23:0] plane_b;
   logic [26:0] plane_c;
 
-  assign rd_en   = fold_issue || fold_second || root_take;
-  assign rd_addr = fold_issue ? lookup_root : (fold_second ? fold_entry_label : root_label);
-
-  assign plane_a = (plane_valid && !fallback) ? quotient_a : '0;
-  assign plane_b = (plane_valid && !fallback) ? quotient_b : '0;
-  assign plane_c = plane_valid ? quotient_c : '0;
+  assign plane_a = write_slopes ? quotient_a : '0;
+  assign plane_b = write_slopes ? quotient_b : '0;
+  assign plane_c = write_valid ? quotient_c : '0;
 
   assign wr_en    = fold_write || plane_write;
   assign wr_plane = plane_write;
-  assign wr_addr  = plane_write ? plane_label : fold_sum_root;
+  assign wr_addr  = plane_write ? write_label : fold_write_root;
 
   // Bits 245:75 are masked off in a plane write, so they carry the fold sum in both cases
   assign wr_data[74:0]    = plane_write ? {plane_c, plane_b, plane_a} : fold_sum[74:0];
   assign wr_data[245:75]  = fold_sum[245:75];
   assign wr_data[254:246] = '0;
-  assign wr_data[255]     = plane_write && plane_valid;
+  assign wr_data[255]     = plane_write && write_valid;
 
   // PRODUCT ISSUE
-  // A root takes 24 issue slots. Its entry is read in slot 22 of the root before, because the
-  // last three products still need the old sums.
+  // The next root's entry is read in slot 33, so that it lands in the register in the last slot,
+  // after the last product has taken its operands.
   logic [6:0] sums_label;
 
   always_ff @(posedge clk_solve) begin
@@ -272,13 +298,13 @@ module dru_solver (
       slot    <= '0;
     end else if (issuing) begin
       issuing <= slot != LAST_SLOT;
-      slot    <= slot + 5'd1;
+      slot    <= slot + 6'd1;
     end
   end
 
   always_ff @(posedge clk_solve) begin
     if (root_load) begin
-      sums_label <= load_label;
+      sums_label <= take_label;
     end
   end
 
@@ -301,128 +327,129 @@ module dru_solver (
     issue_negate = 1'b0;
     issue_dest   = DEST_NONE;
     case (slot)
-      5'd0: begin
+      6'd0: begin
         operand_a   = 37'(entry.syy);
         operand_b   = 60'(entry.n);
         issue_first = 1'b1;
       end
-      5'd1: begin
+      6'd1: begin
         operand_a    = 37'(entry.sy);
         operand_b    = 60'(entry.sy);
         issue_negate = 1'b1;
         issue_dest   = DEST_C11;
       end
-      5'd2: begin
+      6'd2: begin
         operand_a   = 37'(entry.sx);
         operand_b   = 60'(entry.sy);
         issue_first = 1'b1;
       end
-      5'd3: begin
+      6'd3: begin
         operand_a    = 37'(entry.sxy);
         operand_b    = 60'(entry.n);
         issue_negate = 1'b1;
         issue_dest   = DEST_C12;
       end
-      5'd4: begin
+      6'd4: begin
         operand_a   = 37'(entry.sxy);
         operand_b   = 60'(entry.sy);
         issue_first = 1'b1;
       end
-      5'd5: begin
+      6'd5: begin
         operand_a    = 37'(entry.syy);
         operand_b    = 60'(entry.sx);
         issue_negate = 1'b1;
         issue_dest   = DEST_C13;
       end
-      5'd6: begin
+      6'd6: begin
         operand_a   = 37'(entry.sxx);
         operand_b   = 60'(entry.n);
         issue_first = 1'b1;
       end
-      5'd7: begin
+      6'd7: begin
         operand_a    = 37'(entry.sx);
         operand_b    = 60'(entry.sx);
         issue_negate = 1'b1;
         issue_dest   = DEST_C22;
       end
-      5'd8: begin
+      6'd8: begin
         operand_a   = 37'(entry.sxy);
         operand_b   = 60'(entry.sx);
         issue_first = 1'b1;
       end
-      5'd9: begin
+      6'd9: begin
         operand_a    = 37'(entry.sxx);
         operand_b    = 60'(entry.sy);
         issue_negate = 1'b1;
         issue_dest   = DEST_C23;
       end
-      5'd10: begin
+      6'd10: begin
         operand_a   = 37'(entry.sxx);
         operand_b   = 60'(entry.syy);
         issue_first = 1'b1;
       end
-      5'd11: begin
+      6'd11: begin
         operand_a    = 37'(entry.sxy);
         operand_b    = 60'(entry.sxy);
         issue_negate = 1'b1;
         issue_dest   = DEST_C33;
       end
-      5'd12: begin
+      6'd12: begin
         operand_a   = 37'(entry.sxx);
         operand_b   = 60'(cofactor11);
         issue_first = 1'b1;
       end
-      5'd13: begin
+      6'd13: begin
         operand_a = 37'(entry.sxy);
         operand_b = 60'(cofactor12);
       end
-      5'd14: begin
+      6'd14: begin
         operand_a  = 37'(entry.sx);
         operand_b  = 60'(cofactor13);
         issue_dest = DEST_DET;
       end
-      5'd15: begin
+      6'd15: begin
         operand_a   = entry.sxd;
         operand_b   = 60'(cofactor11);
         issue_first = 1'b1;
       end
-      5'd16: begin
+      6'd16: begin
         operand_a = 37'(entry.syd);
         operand_b = 60'(cofactor12);
       end
-      5'd17: begin
+      6'd17: begin
         operand_a  = 37'(entry.sd);
         operand_b  = 60'(cofactor13);
         issue_dest = DEST_DA;
       end
-      5'd18: begin
+      6'd18: begin
         operand_a   = entry.sxd;
         operand_b   = 60'(cofactor12);
         issue_first = 1'b1;
       end
-      5'd19: begin
+      6'd19: begin
         operand_a = 37'(entry.syd);
         operand_b = 60'(cofactor22);
       end
-      5'd20: begin
+      6'd20: begin
         operand_a  = 37'(entry.sd);
         operand_b  = 60'(cofactor23);
         issue_dest = DEST_DB;
       end
-      5'd21: begin
+      6'd21: begin
         operand_a   = entry.sxd;
         operand_b   = 60'(cofactor13);
         issue_first = 1'b1;
       end
-      5'd22: begin
+      6'd22: begin
         operand_a = 37'(entry.syd);
         operand_b = 60'(cofactor23);
       end
-      default: begin
+      6'd23: begin
         operand_a  = 37'(entry.sd);
         operand_b  = 60'(cofactor33);
         issue_dest = DEST_DC;
       end
+      default: ;
     endcase
   end
 
@@ -440,14 +467,14 @@ module dru_solver (
 
   logic [2:0] tag_first;
   logic [2:0] tag_negate;
-  logic [3:0] tag_dest [7];
+  logic [3:0] tag_dest [6];
 
   always_ff @(posedge clk_solve) begin
     if (rst) begin
       tag_dest <= '{default: DEST_NONE};
     end else begin
       tag_dest[0] <= issuing ? issue_dest : DEST_NONE;
-      for (int stage = 1; stage < 7; stage++) begin
+      for (int stage = 1; stage < 6; stage++) begin
         tag_dest[stage] <= tag_dest[stage-1];
       end
     end
@@ -485,19 +512,37 @@ module dru_solver (
   end
 
   // RESOLVE
-  // The 90-bit carry-propagate add is split at bit 45 over two stages.
+  // The 90-bit carry-propagate add is split at bit 45 over two stages. The negated value is
+  // resolved beside it as ~S + ~C + 2, because a wide negation after the add is mapped as a
+  // ripple of OR gates.
   logic [44:0] low_sum;
   logic        low_carry;
   logic [44:0] high_sum;
   logic [44:0] high_carry;
   logic [89:0] resolved;
+  logic [46:0] low_negated;
+  logic [88:0] negated;
   logic [3:0]  resolved_dest;
+  logic [46:0] low_negated_sum;
+  logic [46:0] low_negated_carry;
+  logic [43:0] high_negated_sum;
+  logic [43:0] high_negated_carry;
+
+  // Both constant addends enter through a carry-save row, so that each half stays one adder
+  assign low_negated_sum    = {2'b0, ~accumulator_sum[44:0]} ^ {2'b0, ~accumulator_carry[44:0]} ^ 47'd2;
+  assign low_negated_carry  = {(({1'b0, ~accumulator_sum[44:0]} & {1'b0, ~accumulator_carry[44:0]}) |
+                                (({1'b0, ~accumulator_sum[44:0]} ^ {1'b0, ~accumulator_carry[44:0]}) & 46'd2)), 1'b0};
+  assign high_negated_sum   = ~high_sum[43:0] ^ ~high_carry[43:0] ^ 44'(low_negated[46:45]);
+  assign high_negated_carry = {((~high_sum[42:0] & ~high_carry[42:0]) |
+                                ((~high_sum[42:0] ^ ~high_carry[42:0]) & 43'(low_negated[46:45]))), 1'b0};
 
   always_ff @(posedge clk_solve) begin
     {low_carry, low_sum} <= {1'b0, accumulator_sum[44:0]} + {1'b0, accumulator_carry[44:0]};
-    high_sum   <= accumulator_sum[89:45];
-    high_carry <= accumulator_carry[89:45];
-    resolved   <= {high_sum + high_carry + 45'(low_carry), low_sum};
+    low_negated <= low_negated_sum + low_negated_carry;
+    high_sum    <= accumulator_sum[89:45];
+    high_carry  <= accumulator_carry[89:45];
+    resolved    <= {high_sum + high_carry + 45'(low_carry), low_sum};
+    negated     <= {high_negated_sum + high_negated_carry, low_negated[44:0]};
   end
 
   assign resolved_dest = tag_dest[5];
@@ -518,37 +563,31 @@ module dru_solver (
   // NUMERATOR MAGNITUDE
   logic [88:0] magnitude;
   logic        magnitude_negative;
-  logic [3:0]  magnitude_dest;
 
-  always_ff @(posedge clk_solve) begin
-    magnitude_negative <= resolved[89];
-    magnitude          <= resolved[89] ? 89'(-resolved) : resolved[88:0];
-  end
-
-  assign magnitude_dest = tag_dest[6];
+  assign magnitude_negative = resolved[89];
+  assign magnitude          = resolved[89] ? negated : resolved[88:0];
 
   // DIVISOR
   logic [75:0] determinant;
-  logic [77:0] determinant_triple;
   logic        determinant_zero;
-  logic [15:0] count_divisor;
-  logic [17:0] count_divisor_triple;
-  logic        divide_start;
 
   always_ff @(posedge clk_solve) begin
     if (resolved_dest == DEST_DET) begin
       determinant <= resolved[75:0];
     end
-    determinant_triple <= {2'b0, determinant} + {1'b0, determinant, 1'b0};
-    determinant_zero   <= determinant == '0;
+    determinant_zero <= determinant == '0;
   end
 
   // ROOT RESULT
-  // In the last slot the entry register still holds this root's sums, so N, the fallback and the
-  // fallback dividend are taken there. A fallback root divides Sd by N in the third divider.
-  logic count_small;
-  logic count_zero;
-  logic take_fallback;
+  // In the result slot the entry register still holds this root's sums, so N and the fallback are
+  // taken there. A fallback root divides Sd by N in the third divider, loaded in the next slot
+  // because the previous root's third divider reads its quotient bits until then.
+  logic       count_small;
+  logic       count_zero;
+  logic       take_fallback;
+  logic [6:0] plane_label;
+  logic       plane_valid;
+  logic       fallback;
 
   always_ff @(posedge clk_solve) begin
     count_small <= (entry.n == 16'd1) || (entry.n == 16'd2);
@@ -558,62 +597,78 @@ module dru_solver (
   assign take_fallback = count_small || determinant_zero;
 
   always_ff @(posedge clk_solve) begin
-    if (issuing && (slot == LAST_SLOT)) begin
-      plane_label          <= sums_label;
-      plane_valid          <= !count_zero;
-      fallback             <= take_fallback;
-      count_divisor        <= entry.n;
-      count_divisor_triple <= {2'b0, entry.n} + {1'b0, entry.n, 1'b0};
+    if (issuing && (slot == RESULT_SLOT)) begin
+      plane_label <= sums_label;
+      plane_valid <= !count_zero;
+      fallback    <= take_fallback;
     end
   end
 
-  always_ff @(posedge clk_solve) begin
-    if (rst) begin
-      divide_start <= 1'b0;
-    end else begin
-      divide_start <= magnitude_dest == DEST_DC;
-    end
-  end
-
-  // DIVIDE
+  // DIVIDER LOADS
+  // Every load strobe is decoded a cycle ahead from the tag pipeline, so the wide load selects
+  // of the dividers hang on flops.
   logic        load_a;
   logic        load_b;
   logic        load_c;
   logic        load_fallback;
+  logic        divide_start;
   logic        negative_c;
   logic [88:0] magnitude_c;
-  logic [75:0] divisor_c;
-  logic [77:0] divisor_triple_c;
+  logic [75:0] divisor;
 
-  assign load_a        = magnitude_dest == DEST_DA;
-  assign load_b        = magnitude_dest == DEST_DB;
-  assign load_fallback = issuing && (slot == LAST_SLOT) && take_fallback;
-  assign load_c        = load_fallback || ((magnitude_dest == DEST_DC) && !fallback);
-  assign negative_c    = !load_fallback && magnitude_negative;
-  assign magnitude_c   = load_fallback ? 89'(entry.sd) : magnitude;
-
-  // The third divisor is registered to keep the fallback select out of the radix-4 loop. It settles
-  // well before the divide starts and holds until the next determinant arrives.
   always_ff @(posedge clk_solve) begin
-    divisor_c        <= fallback ? 76'(count_divisor) : determinant;
-    divisor_triple_c <= fallback ? 78'(count_divisor_triple) : determinant_triple;
+    if (rst) begin
+      load_a        <= 1'b0;
+      load_b        <= 1'b0;
+      load_c        <= 1'b0;
+      load_fallback <= 1'b0;
+      divide_start  <= 1'b0;
+    end else begin
+      load_a        <= tag_dest[4] == DEST_DA;
+      load_b        <= tag_dest[4] == DEST_DB;
+      load_fallback <= issuing && (slot == RESULT_SLOT) && take_fallback;
+      load_c        <= (issuing && (slot == RESULT_SLOT) && take_fallback) ||
+                       ((tag_dest[4] == DEST_DC) && !fallback);
+      divide_start  <= tag_dest[5] == DEST_DC;
+    end
   end
 
+  assign negative_c  = !load_fallback && magnitude_negative;
+  assign magnitude_c = load_fallback ? 89'(entry.sd) : magnitude;
+
+  // The three dividers share one divisor, taken with the third numerator. A fallback root
+  // divides by N in all three, and the first two quotients are then discarded.
+  always_ff @(posedge clk_solve) begin
+    if (load_c) begin
+      divisor <= load_fallback ? 76'(entry.n) : determinant;
+    end
+  end
+
+  // The plane's label and flags move on at the divide start, so that the next root can
+  // overwrite the result registers while this one divides.
+  always_ff @(posedge clk_solve) begin
+    if (divide_start) begin
+      write_label  <= plane_label;
+      write_valid  <= plane_valid;
+      write_slopes <= plane_valid && !fallback;
+    end
+  end
+
+  // DIVIDE
   dru_divider #(
     .MAGNITUDE_WIDTH (79),
     .SHIFT           (16),
     .QUOTIENT_WIDTH  (24)
   ) divider_a (
-    .clk             (clk_solve),
-    .rst             (rst),
-    .load            (load_a),
-    .load_negative   (magnitude_negative),
-    .load_magnitude  (magnitude[78:0]),
-    .start           (divide_start),
-    .divisor         (determinant),
-    .divisor_triple  (determinant_triple),
-    .done            (plane_write),
-    .quotient        (quotient_a)
+    .clk            (clk_solve),
+    .rst            (rst),
+    .load           (load_a),
+    .load_negative  (magnitude_negative),
+    .load_magnitude (magnitude[78:0]),
+    .start          (divide_start),
+    .divisor        (divisor),
+    .done           (),
+    .quotient       (quotient_a)
   );
 
   dru_divider #(
@@ -621,16 +676,15 @@ module dru_solver (
     .SHIFT           (16),
     .QUOTIENT_WIDTH  (24)
   ) divider_b (
-    .clk             (clk_solve),
-    .rst             (rst),
-    .load            (load_b),
-    .load_negative   (magnitude_negative),
-    .load_magnitude  (magnitude[84:0]),
-    .start           (divide_start),
-    .divisor         (determinant),
-    .divisor_triple  (determinant_triple),
-    .done            (),
-    .quotient        (quotient_b)
+    .clk            (clk_solve),
+    .rst            (rst),
+    .load           (load_b),
+    .load_negative  (magnitude_negative),
+    .load_magnitude (magnitude[84:0]),
+    .start          (divide_start),
+    .divisor        (divisor),
+    .done           (),
+    .quotient       (quotient_b)
   );
 
   dru_divider #(
@@ -638,16 +692,15 @@ module dru_solver (
     .SHIFT           (8),
     .QUOTIENT_WIDTH  (27)
   ) divider_c (
-    .clk             (clk_solve),
-    .rst             (rst),
-    .load            (load_c),
-    .load_negative   (negative_c),
-    .load_magnitude  (magnitude_c),
-    .start           (divide_start),
-    .divisor         (divisor_c),
-    .divisor_triple  (divisor_triple_c),
-    .done            (),
-    .quotient        (quotient_c)
+    .clk            (clk_solve),
+    .rst            (rst),
+    .load           (load_c),
+    .load_negative  (negative_c),
+    .load_magnitude (magnitude_c),
+    .start          (divide_start),
+    .divisor        (divisor),
+    .done           (plane_write),
+    .quotient       (quotient_c)
   );
 
 endmodule
