@@ -61,12 +61,13 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=stalls",
-   "+test=stripes",
+   "+test=stalls +seed=1",
+   "+test=stalls +seed=2",
+   "+test=stripes +seed=4",
    "+test=axil",
    "+test=reset_core",
    "+test=reset_axil",
-   "+test=reset_random",
+   "+test=reset_random +seed=3",
    "+test=narrow",
    "+test=corners",
    "+test=config"

@@ -13,7 +13,7 @@ testbench sees at the pins.
 Ports
 -----
 
-The module has one parameter, SEG_DEPTH (64 to 128, default 128). Ports are
+The module has one parameter, SEG_DEPTH (64 to 128, default 64). Ports are
 listed in the order of the module header.
 
 .. list-table::
@@ -374,11 +374,13 @@ Requests that meet
    * - Configuration write (WIDTH, ROWS, LR_MAX, LINK_MAX, FIT_MAX) during a
        stripe
      - The stripe in progress keeps its shadow configuration. The write applies
-       from the first stripe whose first right beat is accepted after the
-       write lands. While NEXT_CFG is 1, the next stripe already has its copy
-       and the write applies to the stripe after it.
-   * - Configuration write landing at the same clk edge as a stripe's first
-       right beat
+       from the first stripe whose configuration is copied after the write
+       lands. The copy is made when that stripe's first right beat leaves the
+       input skid for the row buffer, which can be up to a row after the
+       beat's handshake, and NEXT_CFG rises in that cycle. While NEXT_CFG is
+       1, the next stripe already has its copy and the write applies to the
+       stripe after it.
+   * - Configuration write landing at the same clk edge as the copy
      - The copy takes the values from before the write. The write applies to
        the stripe after.
    * - TLAST_ERR clear and a detected TLAST error in the same clk cycle
@@ -415,8 +417,8 @@ Resets
 Either reset may be asserted at any time, alone or with the other, and must
 be held low for at least its minimum length. The lengths, their derivation and
 what each reset clears are in the block specification, Resets. Each reset is
-synchronized by two flops, and the block's own reset follows the pin by two or
-three edges of its clock on both assertion and release.
+synchronized by two flops, and the logic of the block follows the pin by three
+edges of its clock on both assertion and release.
 
 .. list-table::
    :header-rows: 1
@@ -449,10 +451,14 @@ three edges of its clock on both assertion and release.
        stripe are refused, and any already taken are discarded.
      - Idle once the stripe in progress is done
 
-TREADY, AWREADY, WREADY and ARREADY are low in every cycle in which the
-synchronized reset of their domain is asserted, including the first, and
-TVALID, BVALID and RVALID are low in those cycles too. A stream beat accepted
-between the fall of rst_n and the synchronized reset is lost with the stripe.
+Counting the edges of the reset's own clock from the first one that samples
+the pin low, TREADY, AWREADY, WREADY and ARREADY are low from the third edge
+on, and the logic behind them is in reset from the fourth. Result TVALID,
+BVALID and RVALID are low from the fourth edge on. No port therefore accepts a
+transfer in a cycle in which the logic behind it is in reset. A stream beat
+accepted before the third edge is lost with the stripe. On release, the
+readies can rise at the fourth edge after the pin is sampled high at the
+earliest.
 A request presented in the first cycle after a reset ends is legal. It waits,
 as AXI requires, until the block's own reset has ended and its READY rises.
 
@@ -470,10 +476,11 @@ Programming sequence
    port. The right stream may already carry the next stripe.
 #. Repeat from step 3 for each stripe. STRIPES counts them.
 
-A new configuration applies from the first stripe whose first right beat
-follows the write. To place a change on a known stripe, finish the write
-(BVALID taken) before that stripe's first right beat is sent, or check that
-NEXT_CFG is 0 while the right source is held at a stripe boundary.
+A new configuration applies from the first stripe whose configuration is
+copied after the write, and NEXT_CFG shows when that copy is made. To place a
+change on a known stripe, finish the write (BVALID taken) before that stripe's
+first right beat is sent, or hold the right source at the stripe boundary and
+check that NEXT_CFG is 0 before the write.
 
 To stop, write ENABLE = 0 and feed the stripe in progress to its end. BUSY
 falls when it is done. To start again, write ENABLE = 1 and restart both

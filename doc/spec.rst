@@ -80,11 +80,15 @@ the solve together must finish within 5,500 cycles for 128 roots, which keeps
 of the next stripe are loaded during pass two (see Flow control) and the next
 pass one can start at once.
 
+The table above is the plan at a depth of 128. At the chosen depth of 64 the
+fold and the solve take about half as long.
+
 The testbench reports the stripe period as ``FIGURE stripe_cycles N``. It is
 counted from the first pass-one input beat of a full-width stripe with a full
 segment table to the first pass-one input beat of the next stripe, with the
 sources and the sink never stalling. Sign-off holds it to at most 90,112. The
-measured figure will come from the workload run and is not available yet.
+workload run measured 83,428 cycles (2.04 cycles a pixel) at SEG_DEPTH = 64,
+and 84,835 at 128, both on RTL simulation.
 
 
 Formats
@@ -100,9 +104,11 @@ and y from 0 to R−1. Each stream carries one pixel a beat in raster order.
 Full-size figures in this document assume W = 1280 and R = 32.
 
 Labels are 7 bits wide whatever the table depth. The depth is the parameter
-SEG_DEPTH, from 64 to 128 with 128 planned, and it is set after the first
-synthesis to come nearest 50,000 placed cells. A smaller table leaves more
-pixels unlabeled at the same cycle count.
+SEG_DEPTH, from 64 to 128, and its default is 64. The first synthesis gave
+53,188 cells at 128, 50,879 at 96 and 47,718 at 64 (macros included). Scan,
+the clock tree and hold repair add several thousand cells to the placed count,
+so 64 comes nearest the planned 50,000 placed cells. A smaller table leaves
+more pixels unlabeled at the same cycle count.
 
 
 Pass one
@@ -439,17 +445,21 @@ magnitudes of its terms.
      -
      - 95, 100, 96
 
-All operands fit the 64-bit signed inputs of the multiplier, and all products
-fit its 128-bit output. We carry the determinant in 80 bits and the
-numerators in 90 bits, which leaves guard bits above these bounds. The
-dividers take signed dividends of up to 100 bits.
+Every one of the 24 products is a moment sum of at most 37 unsigned bits
+times a sum or cofactor of at most 60 signed bits, and every result fits in
+90 bits. The multiplier is therefore a 37 × 60 bit radix-4 Booth array whose
+carry-save output is taken modulo 2^90, rather than the 64 × 64 unit of the
+plan. We carry the determinant in 80 bits and the numerators in 90 bits, which
+leaves guard bits above these bounds. The dividers take signed dividends of up
+to 100 bits.
 
 A plane costs 24 products: twelve for the cofactors, three for the determinant
-and nine for the numerators. One pipelined 64 × 64 signed multiplier issues one
-product a cycle, and three radix-4 dividers (a, b and c) work on the previous
-root in the meantime. A divider that finds its quotient outside the field
-returns the clamp value. The budget is 36 cycles a root, which gives about
-4,900 cycles for a full table including the fold. The plane and its valid bit
+and nine for the numerators. The multiplier issues one product a cycle, and
+three radix-2 dividers (a, b and c, 28 steps each, sharing one divisor
+register) work on the previous root in the meantime. A divider that finds its
+quotient outside the field returns the clamp value. A root takes 36 cycles,
+which gives 4,769 cycles for 128 roots including the fold, and about half that
+at the chosen depth of 64. The plane and its valid bit
 are written back into the root's entry through the write mask.
 
 
@@ -518,12 +528,17 @@ A stripe runs through these phases, which STATUS reports in PHASE and BUSY:
    result has entered the result FIFO. The block returns to idle.
 
 The right-row writer copies the live WIDTH, ROWS, LR_MAX, LINK_MAX and FIT_MAX
-when it accepts the first right beat of a stripe. That copy frames the
-stripe's right rows and becomes the stripe's shadow configuration when its
-pass one starts. The prefetched rows and the passes that use them then agree
-on the width. STATUS.NEXT_CFG reads 1 while the writer holds a copy for a
-stripe whose pass one has not started. A register write that lands after that
-first right beat applies to the stripe after.
+when it takes the first right beat of a stripe from the input skid into the
+row buffer. That copy frames the stripe's right rows and becomes the stripe's
+shadow configuration when its pass one starts. The prefetched rows and the
+passes that use them then agree on the width. The beat can wait in the skid
+for up to a row after its handshake at the port, while both halves of the
+ping-pong are full, so the copy point is shown by STATUS.NEXT_CFG. It rises in
+the cycle of the copy and reads 1 while the writer holds a copy for a stripe
+whose pass one has not started. A register write that lands before NEXT_CFG
+rises applies to that stripe, and one that lands later applies to the stripe
+after. A write completed before the stripe's first right beat is sent always
+applies to it.
 
 A new stripe starts only while run is 1::
 

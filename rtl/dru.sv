@@ -1,6 +1,6 @@
 // Disparity refinement unit, top level.
 module dru import dru_pkg::*; #(
-  parameter int SEG_DEPTH = 128
+  parameter int SEG_DEPTH = 64
 ) (
   input  logic        clk,
   input  logic        axil_clk,

@@ -1,6 +1,6 @@
 // AXI4-Lite slave and register file.
 module dru_axil_regs import dru_pkg::*; #(
-  parameter int SEG_DEPTH = 128
+  parameter int SEG_DEPTH = 64
 ) (
   input  logic        axil_clk,
   input  logic        rst,

@@ -1,6 +1,6 @@
 // Flat union-find equivalence table of segment labels, held in flops.
 module dru_equiv_table #(
-  parameter int SEG_DEPTH = 128
+  parameter int SEG_DEPTH = 64
 ) (
   input  logic       clk_pass1,
   input  logic       rst,

@@ -1,6 +1,6 @@
 // Pass-one front end: right-row buffer, consistency check, previous row, labeler and equivalence table.
 module dru_front import dru_pkg::*; #(
-  parameter int SEG_DEPTH = 128
+  parameter int SEG_DEPTH = 64
 ) (
   input  logic        clk,
   input  logic        clk_pass1,

@@ -1,6 +1,6 @@
 // Raster-order labeler of pass one with fill labels, the fit gate and the moment stream.
 module dru_labeler #(
-  parameter int SEG_DEPTH = 128
+  parameter int SEG_DEPTH = 64
 ) (
   input  logic        clk_pass1,
   input  logic        rst,

@@ -1,6 +1,6 @@
 // Segment table of four two-port macros, shared by the moment accumulation, the solver and the plane read.
 module dru_segment import dru_pkg::*; #(
-  parameter int SEG_DEPTH = 128
+  parameter int SEG_DEPTH = 64
 ) (
   input  logic        clk,
   input  logic        clk_pass1,
