@@ -26,3 +26,12 @@ reached.
      - -
      - -
      - 12,168 (53.8%)
+   * - 02 (SEG_DEPTH 64)
+     - e1668b7
+     - detailed placement
+     - -14.5
+     - -28
+     - -
+     - -
+     - -
+     - 10,840 (47.9%)

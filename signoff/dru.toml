@@ -1,4 +1,4 @@
-include = "signoff/dru.limits.toml"
+include = ["signoff/dru.limits.toml", "signoff/dru.power.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
