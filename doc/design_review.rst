@@ -56,9 +56,10 @@ testbench run or sign-off run named below.
      - The equivalence table returns to identity at each stripe start, the
        merge compare is limited to allocated labels with the allocation's
        write winning, and the fold and solve stop at the allocation count.
-     - ``+test=full_table`` (a full-table stripe followed by one with few
-       labels, and an allocation in the cycle after a merge), and
-       ``+test=reset_min`` on RTL and netlist from random and all-ones states
+     - ``+test=config`` (a full-table stripe followed by stripes with few
+       labels, and an allocation in the cycle after a merge), and every run
+       on the netlists from random and all-ones starts (sign-off gate
+       simulation, not run yet)
    * - 5
      - Clock gates keyed only to the phase freeze the evaluator's last results
        at the change to pass one, and a core reset in another phase never
@@ -67,7 +68,7 @@ testbench run or sign-off run named below.
      - A gate is enabled while its phase is active, while its bank holds a
        valid beat, or while the synchronized reset is asserted. The minimum
        reset length counts the gate latency.
-     - ``+test=workload`` and ``+test=stall`` with back-to-back stripes and
+     - ``+test=workload`` and ``+test=stalls`` with back-to-back stripes and
        every result word and TLAST checked, and ``+test=reset_core`` with a
        core reset in each phase followed by a clean stripe
    * - 6
@@ -76,8 +77,8 @@ testbench run or sign-off run named below.
        into a stale label.
      - high
      - A neighbour connects only when it holds a label.
-     - ``+test=full_table`` with overflow pixels beside labeled ones, compared
-       with the model, and UNLABELED checked
+     - ``+test=workload`` and ``+test=corners`` with overflow pixels beside
+       labeled ones, compared with the model, and UNLABELED checked
    * - 7
      - One feed point per rail at a 50 um pitch gives about 3.5% static drop
        at the average 2.1 W/mm², above the 3% limit, and about twice that
@@ -104,8 +105,8 @@ testbench run or sign-off run named below.
        early, and a stale prefetched row and its copy survive a re-enable after
        an AXI4-Lite reset. All later rows are then misframed.
      - high
-     - A stripe's configuration is taken at its first right beat, with
-       STATUS.NEXT_CFG showing that the copy is held. Any prefetched row and
+     - A stripe's configuration is taken when its first right beat enters
+       the row buffer, with STATUS.NEXT_CFG showing that the copy is held. Any prefetched row and
        copy are discarded when ENABLE falls, and both sources restart at a
        stripe's first pixel.
      - ``+test=config`` and ``+test=reset_axil``, with the AXI4-Lite reset
@@ -117,4 +118,6 @@ testbench run or sign-off run named below.
      - high
      - After a core reset the stream TREADYs stay low until ENABLE is
        written 0 and then 1, and STATUS.RESTART reads 1 meanwhile.
-     - ``+test=restart`` and ``+test=reset_core``
+     - ``+test=reset_core``, a core reset in pass two during the prefetch
+       with ENABLE still 1, the streams held until ENABLE is written 0 and 1,
+       and a clean stripe after
