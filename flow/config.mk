@@ -33,9 +33,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core sized for 54% utilization of the synthesized cells after the scan swap plus taps and macros (12,230 um2), 2:1.
-export DIE_AREA            = 0 0 217.08 110.70
-export CORE_AREA           = 2.16 2.16 214.92 108.54
+# Core sized for 54% utilization of the placed cells, taps and macros at SEG_DEPTH 64 (10,841 um2 in run 02), about 2:1.
+export DIE_AREA            = 0 0 206.28 103.68
+export CORE_AREA           = 2.16 2.16 204.12 101.52
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
