@@ -22,7 +22,7 @@ sign-off run are the next work.
 | Hold at FF and SS | slack ≥ 0 | not measured (no clock tree yet) | |
 | Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met | met at placement, worst +168 ps | run 02 |
 | Placed standard cells | about 50,000 | 46,146 before the clock tree and repair | run 02 |
-| Utilization | 54% at RTL freeze | 47.9% (core 212.8 × 106.4 um) | run 02 |
+| Utilization | 54% at RTL freeze | 54.0% at global placement, core 201.96 × 99.36 um, die 206.28 × 103.68 um | CI flow, commit after run 02 |
 | SLVT share | at most 35% | 6.9% | run 02, placement |
 | RVT share | at least 30% | 88.1% | run 02, placement |
 | Static IR drop | at most 3% a rail | not run | |
