@@ -445,7 +445,8 @@ edges of its clock on both assertion and release.
      - After it
    * - AWREADY, WREADY, ARREADY, BVALID, RVALID
      - Low, and a transaction in flight is abandoned.
-     - Registers at their reset values, with ENABLE 0.
+     - Registers at their reset values, with ENABLE 0. STATUS.TLAST_ERR and
+       the counters live in the core domain and keep their values.
    * - Streams
      - The stripe in progress goes on and finishes. Right beats of a later
        stripe are refused, and any already taken are discarded.

@@ -259,15 +259,27 @@ module dru_ctrl import dru_pkg::*; (
   logic tlast_err;
   logic restart;
 
+  logic clear_seen;
+  logic error_seen;
+  logic clear_now;
+
   assign left_tlast_err = left_pop && (left_head_last != last_of_row);
   assign restart = enable && !armed;
+
+  // The clear arrives from axil_clk one clk edge after its write lands and lasts two clk cycles. It acts on its first edge only, and not when an error was found at the landing edge, so an error found in the cycle of the write is kept.
+  always_ff @(posedge clk) begin
+    clear_seen <= tlast_err_clear;
+    error_seen <= left_tlast_err || right_tlast_err;
+  end
+
+  assign clear_now = tlast_err_clear && !clear_seen && !error_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tlast_err <= 1'b0;
     end else if (left_tlast_err || right_tlast_err) begin
       tlast_err <= 1'b1;
-    end else if (tlast_err_clear) begin
+    end else if (clear_now) begin
       tlast_err <= 1'b0;
     end
   end

@@ -125,8 +125,19 @@ module dru_result_fifo (
     end
   end
 
+  // TLAST is a control output, so it is reset with TVALID and never reads X.
+  logic out_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (buffer_pop) begin
+      out_last <= head_entry[22];
+    end
+  end
+
   assign m_tdata = {out_entry[21], 10'd0, out_entry[20:0]};
-  assign m_tlast = out_entry[22];
+  assign m_tlast = out_last;
 
   // CREDIT RETURN
   always_ff @(posedge clk) begin

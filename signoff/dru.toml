@@ -63,3 +63,9 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously outside and pass a two-flop synchronizer in their own domain"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dru_ctrl"
+text = ["if (stripes_wrap) begin"]
+reason = "STRIPES carries into its upper half after 65,536 stripes, about 13 million cycles at the smallest stripe, far beyond the testbench's time budget"

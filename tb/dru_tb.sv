@@ -355,10 +355,27 @@ module dru_tb;
 
   stripe_book book;
 
+  // IDLE PINS
+  // TDATA and TLAST are noise while TVALID is low, unless idle_last parks TLAST at 0 or 1.
+  rng_t idle_rng;
+  int idle_last = -1;
+
+  function automatic logic idle_tlast();
+    if (idle_last >= 0) return idle_last[0];
+    return idle_rng.next() % 2 == 1;
+  endfunction
+
   // RIGHT SOURCE
   beat_t right_beat;
   int right_gap = 0;            // percent of cycles without a beat
   rng_t right_rng;
+  int right_stop_serial = -1;   // beats of this stripe from right_stop_index on wait for right_go_cycle
+  int right_stop_index = 0;
+  longint right_go_cycle = 0;
+
+  function automatic bit right_stopped(beat_t beat);
+    return beat.serial == right_stop_serial && beat.index >= right_stop_index && clk_cycle < right_go_cycle;
+  endfunction
 
   always @(posedge clk) begin
     if (right_tvalid && right_tready) begin
@@ -367,15 +384,20 @@ module dru_tb;
     end
     if (right_tvalid && !right_tready && book.discarded.exists(right_beat.serial)) begin
       right_tvalid <= 0;
+      right_tdata <= idle_rng.next();
+      right_tlast <= idle_tlast();
     end else if (!right_tvalid || right_tready) begin
       while (book.right_queue.size() > 0 && book.discarded.exists(book.right_queue[0].serial)) book.right_queue.delete(0);
-      if (book.right_queue.size() > 0 && book.right_queue[0].serial <= book.right_release && !right_rng.percent(right_gap)) begin
+      if (book.right_queue.size() > 0 && book.right_queue[0].serial <= book.right_release
+          && !right_stopped(book.right_queue[0]) && !right_rng.percent(right_gap)) begin
         right_beat = book.right_queue.pop_front();
         right_tvalid <= 1;
         right_tdata <= right_beat.data;
         right_tlast <= right_beat.last;
       end else begin
         right_tvalid <= 0;
+        right_tdata <= idle_rng.next();
+        right_tlast <= idle_tlast();
       end
     end
   end
@@ -384,6 +406,7 @@ module dru_tb;
   beat_t left_beat;
   int left_gap = 0;
   rng_t left_rng;
+  bit left_hold = 0;
 
   always @(posedge clk) begin
     if (left_tvalid && left_tready) begin
@@ -392,15 +415,19 @@ module dru_tb;
     end
     if (left_tvalid && !left_tready && book.discarded.exists(left_beat.serial)) begin
       left_tvalid <= 0;
+      left_tdata <= idle_rng.next();
+      left_tlast <= idle_tlast();
     end else if (!left_tvalid || left_tready) begin
       while (book.left_queue.size() > 0 && book.discarded.exists(book.left_queue[0].serial)) book.left_queue.delete(0);
-      if (book.left_queue.size() > 0 && !left_rng.percent(left_gap)) begin
+      if (book.left_queue.size() > 0 && !left_hold && !left_rng.percent(left_gap)) begin
         left_beat = book.left_queue.pop_front();
         left_tvalid <= 1;
         left_tdata <= left_beat.data;
         left_tlast <= left_beat.last;
       end else begin
         left_tvalid <= 0;
+        left_tdata <= idle_rng.next();
+        left_tlast <= idle_tlast();
       end
     end
   end
@@ -521,11 +548,18 @@ module dru_tb;
       return old;
     endfunction
 
+    // WIDTH and ROWS clamp the whole merged word, so bits above the field push it to the maximum.
+    static function int clamp_word(logic [31:0] value, int low, int high);
+      if (value < 32'(low)) return low;
+      if (value > 32'(high)) return high;
+      return int'(value);
+    endfunction
+
     function void write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
-      case (addr)
+      case ({addr[11:2], 2'b00})
         ADDR_CTRL:     enable = int'(merge_bytes(32'(enable), data, strb) & 32'h1);
-        ADDR_WIDTH:    width = clamp(int'(merge_bytes(32'(width), data, strb) & 32'h7FF), 16, 1280);
-        ADDR_ROWS:     rows = clamp(int'(merge_bytes(32'(rows), data, strb) & 32'h3F), 1, 32);
+        ADDR_WIDTH:    width = clamp_word(merge_bytes(32'(width), data, strb), 16, 1280);
+        ADDR_ROWS:     rows = clamp_word(merge_bytes(32'(rows), data, strb), 1, 32);
         ADDR_LR_MAX:   lr = int'(merge_bytes(32'(lr), data, strb) & 32'hFFF);
         ADDR_LINK_MAX: link = int'(merge_bytes(32'(link), data, strb) & 32'hFFF);
         ADDR_FIT_MAX:  fit = int'(merge_bytes(32'(fit), data, strb) & 32'hFFF);
@@ -545,6 +579,8 @@ module dru_tb;
   longint aw_cycle = 0;
   longint w_cycle = 0;
   longint ar_cycle = 0;
+  longint write_land_clk = 0;   // clk edge at which the later half of the last write was accepted
+  longint read_accept_clk = 0;
   longint write_offer_cycle = 0;
   longint write_done_cycle = 0;
   longint read_offer_cycle = 0;
@@ -603,6 +639,8 @@ module dru_tb;
           write_ok = 1;
           break;
         end
+        if ((awvalid && awready && (data_done || (wvalid && wready))) || (wvalid && wready && address_done))
+          write_land_clk = clk_cycle;
         if (awvalid && awready) begin
           address_done = 1;
           awvalid <= 0;
@@ -659,6 +697,7 @@ module dru_tb;
           address_done = 1;
           arvalid <= 0;
           ar_cycle = axil_cycle;
+          read_accept_clk = clk_cycle;
         end
         if (!rready && waited >= response_delay) rready <= 1;
         if (waited > 400) begin
@@ -1200,9 +1239,40 @@ module dru_tb;
     check_idle("after random stripes");
     book.readback_noise = 0;
     scenario_end();
+
+    // UNLABELED and FILLED step in 16-bit halves. Two stripes of isolated survivors and two of
+    // pixels filled from a single seed carry both counters into their upper halves.
+    scenario_begin("UNLABELED and FILLED across their 16-bit boundary");
+    watchdog_cycles = clk_cycle + 600_000;
+    models = {};
+    for (int k = 0; k < 2; k++) begin
+      dru_model m;
+      m = scenes.blank_stripe(1280, 32, 16, 8);
+      for (int y = 0; y < 32; y++) begin
+        for (int x = 0; x < 1280; x++) scenes.paint(m, x, y, 200 + 100 * ((x + y + k) % 2));
+      end
+      m.run();
+      models.push_back(m);
+      m = scenes.blank_stripe(1280, 32, 16, 8);
+      scenes.paint(m, 0, 0, 5 + k);
+      m.run();
+      models.push_back(m);
+    end
+    require(models[0].unlabeled + models[2].unlabeled >= 65536, "UNLABELED beyond 16 bits");
+    require(models[1].filled + models[3].filled >= 65536, "FILLED beyond 16 bits");
+    run_stripes(models, serials);
+    check_idle("after the counter carries");
+    scenario_end();
   endtask
 
   // AXI4-LITE
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    logic [31:0] expected;
+  } wide_write_t;
+
   task automatic test_axil();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -1211,6 +1281,22 @@ module dru_tb;
     logic [11:0] unmapped[] = '{12'h030, 12'h034, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
     int widths[] = '{15, 0, 16, 1280, 1281, 2047, 1000};
     int rows[] = '{0, 1, 32, 33, 63, 5};
+    wide_write_t wide_writes[] = '{
+      '{ADDR_WIDTH, 32'h0000_0810, 4'hF, 32'd1280},
+      '{ADDR_WIDTH, 32'h0001_0010, 4'hF, 32'd1280},
+      '{ADDR_WIDTH, 32'h8000_0020, 4'hF, 32'd1280},
+      '{ADDR_WIDTH, 32'h0000_0200, 4'hF, 32'h200},
+      '{ADDR_WIDTH, 32'h0004_0000, 4'b0100, 32'd1280},
+      '{ADDR_WIDTH, 32'h0000_0100, 4'hF, 32'h100},
+      '{ADDR_WIDTH, 32'h0100_0000, 4'b1000, 32'd1280},
+      '{ADDR_ROWS, 32'h0000_0040, 4'hF, 32'd32},
+      '{ADDR_ROWS, 32'h0000_0081, 4'hF, 32'd32},
+      '{ADDR_ROWS, 32'h0000_0005, 4'hF, 32'd5},
+      '{ADDR_ROWS, 32'h0000_4000, 4'b0010, 32'd32},
+      '{ADDR_ROWS, 32'h0000_0003, 4'hF, 32'd3},
+      '{ADDR_ROWS, 32'h0002_0000, 4'b0100, 32'd32},
+      '{ADDR_ROWS, 32'h0000_0000, 4'hF, 32'd1}
+    };
     dru_model m;
     int serial;
 
@@ -1272,6 +1358,32 @@ module dru_tb;
     reg_expect(ADDR_FIT_MAX, 32'hF55, "FIT_MAX low byte");
     reg_write(ADDR_CTRL, 32'h0000_0001, 4'b0000);
     reg_expect(ADDR_CTRL, 32'h0, "CTRL without strobes");
+    scenario_end();
+
+    // A clamp after a truncation to the field would give 16 and 1 here.
+    scenario_begin("WIDTH and ROWS written with bits above the field");
+    foreach (wide_writes[i]) begin
+      reg_write(wide_writes[i].addr, wide_writes[i].data, wide_writes[i].strb);
+      reg_expect(wide_writes[i].addr, wide_writes[i].expected,
+                 $sformatf("%03h written %08h with strobes %b", wide_writes[i].addr, wide_writes[i].data, wide_writes[i].strb));
+    end
+    expect_live_registers("after wide writes");
+    scenario_end();
+
+    scenario_begin("address bits 1 and 0 ignored");
+    reg_write(ADDR_WIDTH | 12'h2, 32'd100);
+    reg_expect(ADDR_WIDTH | 12'h1, 32'd100, "WIDTH written at 006, read at 005");
+    reg_write(ADDR_WIDTH | 12'h1, 32'h0000_0020, 4'b0001);
+    reg_expect(ADDR_WIDTH | 12'h3, 32'h020, "WIDTH low byte written at 005");
+    reg_write(ADDR_ROWS | 12'h3, 32'd7);
+    reg_expect(ADDR_ROWS, 32'd7, "ROWS written at 00B");
+    reg_write(ADDR_FIT_MAX | 12'h1, 32'h0000_0A00, 4'b0010);
+    reg_expect(ADDR_FIT_MAX | 12'h2, 32'(live.fit), "FIT_MAX byte 1 written at 015");
+    reg_write(ADDR_CTRL | 12'h3, 32'd0);
+    reg_expect(ADDR_PARAMS | 12'h3, SEG_DEPTH, "PARAMS read at 01F");
+    reg_expect(ADDR_STATUS | 12'h2, 0, "STATUS read at 01A");
+    reg_expect(12'h033, 0, "unmapped address 033");
+    expect_live_registers("after unaligned accesses");
     scenario_end();
 
     scenario_begin("read-only registers and unmapped addresses");
@@ -1364,11 +1476,109 @@ module dru_tb;
     reg_expect(ADDR_STATUS, STATUS_TLAST_ERR, "TLAST_ERR after writing zero");
     reg_write(ADDR_STATUS, 32'hFFFF_FFF7);
     reg_expect(ADDR_STATUS, STATUS_TLAST_ERR, "TLAST_ERR after writing other bits");
-    reg_write(ADDR_STATUS, STATUS_TLAST_ERR);
-    reg_expect(ADDR_STATUS, 0, "TLAST_ERR after writing one");
+    reg_write(ADDR_STATUS, STATUS_TLAST_ERR, 4'b1110);
+    reg_expect(ADDR_STATUS, STATUS_TLAST_ERR, "TLAST_ERR after writing one without strobe 0");
+
+    // STATUS and the counters live in the core domain.
+    reset_begin(RESET_AXIL);
+    reset_end(RESET_AXIL);
+    reg_expect(ADDR_STATUS, STATUS_TLAST_ERR, "TLAST_ERR after an AXI4-Lite reset");
+    expect_counters("counters after an AXI4-Lite reset");
+    reg_write(ADDR_STATUS | 12'h1, STATUS_TLAST_ERR);
+    reg_expect(ADDR_STATUS, 0, "TLAST_ERR after writing one at 019");
+    apply_config(m);
+    enable_block();
     serial = book.queue_stripe(scenes.scene_stripe(16, 1, 16, 16, 8, scenes.plain_scene(2, 6, 100)), 1);
     wait_complete(serial);
     check_idle("after a clean stripe");
+    scenario_end();
+
+    test_clear_race();
+  endtask
+
+  // TLAST_ERR CLEAR AGAINST A NEW ERROR
+  // A lone right beat with a wrong TLAST is offered at a chosen clk edge. Reads find the edge
+  // at which the block sets the flag, then clears are placed around that edge. A clear lands at
+  // the edge that accepts its later half, and an error set at that edge or later must stay.
+  typedef struct {
+    longint handshake;
+    longint access;
+    bit     flag;
+  } race_trial_t;
+
+  task automatic race_trial(input bit clear, input int lead, output race_trial_t trial);
+    dru_model m;
+    int serial;
+    logic [31:0] value;
+    bit done;
+    m = scenes.scene_stripe(16, 1, 16, 16, 8, scenes.plain_scene(2, 6, 100));
+    book.flip_right[0] = 1;
+    right_stop_serial = book.next_serial;
+    right_stop_index = 0;
+    right_go_cycle = 64'h7FFF_FFFF_FFFF;
+    serial = book.queue_stripe(m, 1);
+    repeat (4) @(posedge axil_clk);
+    right_go_cycle = clk_cycle + 12 + lead;
+    repeat (8) @(posedge axil_clk);
+    if (clear) begin
+      axil_write(ADDR_STATUS, STATUS_TLAST_ERR, 4'hF, 0, 0, 0, done);
+      trial.access = write_land_clk;
+    end else begin
+      axil_read(ADDR_STATUS, 0, value, done);
+      trial.access = read_accept_clk;
+      trial.flag = value[3];
+    end
+    if (!done) fail("STATUS access in a clear race did not complete");
+    wait_complete(serial);
+    trial.handshake = book.first_of(serial, RIGHT);
+    wait_idle(20_000, value);
+    if (clear) trial.flag = value[3];
+    if ((value & STATUS_TLAST_ERR) != 0) reg_write(ADDR_STATUS, STATUS_TLAST_ERR);
+    right_stop_serial = -1;
+  endtask
+
+  task automatic test_clear_race();
+    race_trial_t trial;
+    race_trial_t reads[$];
+    int latency;
+    int candidates;
+
+    scenario_begin("TLAST_ERR clear in the cycle of a new error");
+    reg_write(ADDR_WIDTH, 16);
+    reg_write(ADDR_ROWS, 1);
+    apply_config(scenes.new_stripe(16, 1, 16, 16, 8));
+    enable_block();
+    reg_expect(ADDR_STATUS, 0, "STATUS ahead of the clear race");
+
+    // flag visible to a read accepted at edge Q when handshake + latency <= Q - 1
+    for (int lead = -10; lead <= 8; lead++) begin
+      race_trial(0, lead, trial);
+      reads.push_back(trial);
+    end
+    latency = -1;
+    candidates = 0;
+    for (int l = 0; l <= 20; l++) begin
+      bit fits;
+      fits = 1;
+      foreach (reads[i]) fits &= (reads[i].flag == (reads[i].handshake + l <= reads[i].access - 1));
+      if (fits) begin
+        candidates++;
+        if (latency < 0) latency = l;
+      end
+    end
+    if (candidates != 1) begin
+      fail($sformatf("edge of a TLAST error not found from reads (%0d candidates)", candidates));
+      foreach (reads[i]) $display("race read: handshake %0d, read accepted %0d, flag %0d", reads[i].handshake, reads[i].access, reads[i].flag);
+    end else begin
+      $display("TLAST error sets the flag %0d clk edges after the beat's handshake", latency);
+      for (int lead = 1 - latency; lead <= 9 - latency; lead++) begin
+        longint offset;
+        race_trial(1, lead, trial);
+        offset = trial.handshake + latency - trial.access;
+        if (trial.flag != (offset >= 0))
+          fail($sformatf("error set %0d clk edges after the clear landed: TLAST_ERR reads %0d", offset, trial.flag));
+      end
+    end
     scenario_end();
   endtask
 
@@ -1630,6 +1840,30 @@ module dru_tb;
     wait_complete(serial_second);
     wait_complete(serial_third);
     check_idle("after LR_MAX in pass two");
+    scenario_end();
+
+    // The ping-pong still holds the last row of the stripe in progress when the next stripe's first
+    // row is discarded, so the writer must refill the other half.
+    scenario_begin("ENABLE cleared in the last row of pass one while the next stripe loads");
+    reg_write(ADDR_WIDTH, 256);
+    reg_write(ADDR_ROWS, 2);
+    first = scenes.scene_stripe(256, 2, live.lr, live.link, live.fit, scenes.plain_scene(2, 8, 200));
+    second = scenes.scene_stripe(256, 2, live.lr, live.link, live.fit, scenes.plain_scene(2, 8, 200));
+    enable_block();
+    serial_first = book.queue_stripe(first, 1);
+    serial_second = book.queue_stripe(second, 1);
+    wait_beats(serial_second, RIGHT, 24, 20_000);
+    if (book.count_of(serial_first, LEFT_ONE) >= first.pixels() - 16)
+      fail($sformatf("pass one nearly done (%0d beats) before the next stripe loaded", book.count_of(serial_first, LEFT_ONE)));
+    reg_write(ADDR_CTRL, 0);
+    right_held = book.count_of(serial_second, RIGHT);
+    book.discard_stripe(serial_second);
+    wait_complete(serial_first);
+    repeat (50) @(posedge clk);
+    if (book.count_of(serial_second, RIGHT) != right_held) fail("right beats of a discarded stripe taken with enable clear");
+    reg_read(ADDR_STATUS, status);
+    if ((status & STATUS_NEXT_CFG) != 0) fail($sformatf("NEXT_CFG still set after enable fell (STATUS %08h)", status));
+    restart_clean("enable cleared in pass one", 48, 3);
     scenario_end();
 
     scenario_begin("AXI4-Lite reset in pass two during the prefetch, restart at width 640");
@@ -1919,6 +2153,38 @@ module dru_tb;
       reg_expect(ADDR_STATUS, 0, {name, ", after clearing"});
       scenario_end();
     end
+
+    // The right source stops two beats into row 2 with TLAST parked high on its idle pins, so
+    // both skid entries wait until pass one frees a half of the ping-pong.
+    begin
+      int held;
+      int stop;
+      stop = 2;
+      scenario_begin("right skid full with the right source idle and TLAST parked high");
+      m = scenes.scene_stripe(16, 4, 16, 16, 8, scenes.plain_scene(2, 6, 100));
+      apply_config(m);
+      enable_block();
+      left_hold = 1;
+      idle_last = 1;
+      right_stop_serial = book.next_serial;
+      right_stop_index = 2 * 16 + stop;
+      right_go_cycle = 64'h7FFF_FFFF_FFFF;
+      serial = book.queue_stripe(m, 1);
+      wait_beats(serial, RIGHT, 2 * 16 + stop, 5_000);
+      repeat (60) @(posedge clk);
+      held = book.count_of(serial, RIGHT);
+      left_hold = 0;
+      wait_beats(serial, LEFT_ONE, 2 * 16, 5_000);
+      repeat (20) @(posedge clk);
+      right_go_cycle = 0;
+      idle_last = -1;
+      wait_complete(serial);
+      wait_idle(20_000, status);
+      if (status !== 0) fail($sformatf("STATUS reads %08h after %0d right beats waited in the block", status, held));
+      if (status & STATUS_TLAST_ERR) reg_write(ADDR_STATUS, STATUS_TLAST_ERR);
+      right_stop_serial = -1;
+      scenario_end();
+    end
   endtask
 
   // CONFIGURATION BETWEEN STRIPES
@@ -1971,6 +2237,31 @@ module dru_tb;
     check_idle("after few labels");
     scenario_end();
 
+    // Every entry first holds the large sums of a wide stripe, then small segments reuse the entries.
+    scenario_begin("large sums followed by small segments in the same entries");
+    models = {};
+    m = scenes.blank_stripe(1280, 16, 8, 4095);
+    for (int y = 0; y < 16; y++) begin
+      for (int x = 300; x < 1280; x++) begin
+        int segment;
+        segment = (x - 300) / 15;
+        scenes.paint(m, x, y, (segment % 2 == 0 ? 3000 : 3500) + 2 * ((x - 300) % 15) + y);
+      end
+    end
+    m.run();
+    require(m.alloc_count == SEG_DEPTH, "every entry holds a wide segment");
+    models.push_back(m);
+    m = scenes.blank_stripe(16, 4, 2, 2);
+    for (int y = 0; y < 4; y++) begin
+      for (int x = 0; x < 16; x++) scenes.paint(m, x, y, ((x + 2 * y) % 7 == 3) ? INVALID : 4 * (x / 4) + (x % 4) / 2 + y);
+    end
+    m.run();
+    require(m.alloc_count >= 4 && m.filled > 0, "small segments with filled pixels");
+    models.push_back(m);
+    run_stripes(models, serials);
+    check_idle("after large sums");
+    scenario_end();
+
     // Each merge on row 1 is followed at once by a pixel that starts a new segment.
     scenario_begin("allocation in the cycle after a merge");
     m = scenes.blank_stripe(16, 4, 2, 2);
@@ -2008,6 +2299,7 @@ module dru_tb;
     left_rng = new(seed + 23);
     right_rng = new(seed + 37);
     sink_rng = new(seed + 41);
+    idle_rng = new(seed + 59);
     scenario_name = "power-up";
     power_up();
 
