@@ -106,9 +106,9 @@ testbench run or sign-off run named below.
        an AXI4-Lite reset. All later rows are then misframed.
      - high
      - A stripe's configuration is taken when its first right beat enters
-       the row buffer, with STATUS.NEXT_CFG showing that the copy is held. Any prefetched row and
-       copy are discarded when ENABLE falls, and both sources restart at a
-       stripe's first pixel.
+       the row buffer, with STATUS.NEXT_CFG showing that the copy is held.
+       Any prefetched row and copy are discarded when ENABLE falls, and both
+       sources restart at a stripe's first pixel.
      - ``+test=config`` and ``+test=reset_axil``, with the AXI4-Lite reset
        during the prefetch
    * - 10
@@ -121,3 +121,71 @@ testbench run or sign-off run named below.
      - ``+test=reset_core``, a core reset in pass two during the prefetch
        with ENABLE still 1, the streams held until ENABLE is written 0 and 1,
        and a clean stripe after
+
+
+Changes after the review
+------------------------
+
+The changes made after the review were reviewed the same way, against the
+requirements and the plan: the segment-table depth of 64, the 37 × 60 bit
+multiplier, the radix-2 dividers, the configuration copy point with NEXT_CFG
+and RESTART, the early reset of the port readies, the resized outline and the
+TLAST_ERR clear. The operand and quotient widths of all 24 products and the
+three dividers, the macro fit of the outline and the clear were recomputed and
+held. Six faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - 11
+     - ENABLE = 0 lands at the edge at which a stripe ends while the next
+       stripe's copy is held. run is a flop and still reads 1, so the next
+       stripe starts, BUSY stays 1 and the stop sequence hangs or misframes
+       the right rows.
+     - medium
+     - The stripe start also checks the live ENABLE.
+     - ``+test=config``, ENABLE = 0 written at each clk offset around the end
+       of a stripe with the next copy held
+   * - 12
+     - A change of several registers written while the right source runs can
+       be split between two stripes when the copy falls between the writes,
+       and the copy cannot be read back.
+     - medium
+     - None in hardware. The port specification states that a change is
+       placed on a known stripe only by holding the right source at the stripe
+       boundary until every write has completed.
+     - Programming rule, no test
+   * - 13
+     - The first right beat can wait far longer than a row (a stripe two
+       ahead at two rows), and NEXT_CFG reads 1 for one cycle after pass one
+       has started.
+     - low
+     - The specifications give both behaviours.
+     - ``+test=config`` reads NEXT_CFG around the copy
+   * - 14
+     - The depth was chosen on an estimate of what the clock tree and hold
+       repair add. At 96 the placed count would be about 49,200 before them.
+     - medium
+     - Kept at 64. The count after the clock tree and repair decides it, and
+       is recorded in runs/ when the first routed layout exists.
+     - First routed run (planned)
+   * - 15
+     - The workload's measured stripe solved only about 41 full planes, so
+       the stripe period figure missed the worst case of 64 full solves.
+     - low
+     - The measured stripe has every label a root with at least three
+       non-collinear pixels in the fit.
+     - ``+test=workload``
+   * - 16
+     - The reset-length derivation in the specification counted the
+       synchronizer without the added flop, five edges where six are needed.
+     - low
+     - The derivation is corrected. Sixteen cycles still leave ten spare.
+     - Four-state reset simulation and ``+test=reset_random`` at the minimum
+       lengths

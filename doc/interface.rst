@@ -330,7 +330,9 @@ and BRESP and RRESP are always OKAY.
      - Set by any input beat with a wrong TLAST. Cleared by writing 1.
    * - NEXT_CFG
      - The right-row writer holds a configuration copy for a stripe whose pass
-       one has not started.
+       one has not started. It rises in the cycle of the copy and falls one
+       cycle after that stripe's pass one starts, so it can read 1 together
+       with PHASE = 1 for one cycle.
    * - RESTART
      - ENABLE is 1 but the streams wait for ENABLE to be written 0 and then 1
        after a core reset.
@@ -478,13 +480,17 @@ Programming sequence
 #. Repeat from step 3 for each stripe. STRIPES counts them.
 
 A new configuration applies from the first stripe whose configuration is
-copied after the write, and NEXT_CFG shows when that copy is made. To place a
-change on a known stripe, finish the write (BVALID taken) before that stripe's
-first right beat is sent, or hold the right source at the stripe boundary and
-check that NEXT_CFG is 0 before the write.
+copied after the write, and NEXT_CFG shows when that copy is made. The copy
+cannot be read back, and a change of several registers can be split between
+two stripes if the copy falls between the writes. To place a change on a
+known stripe, hold the right source at the stripe boundary (before the
+stripe's first right beat is sent), finish every write of the change (BVALID
+taken), and then release the source. Writing while the right source runs is
+safe only for a single register, checked against NEXT_CFG before and after.
 
 To stop, write ENABLE = 0 and feed the stripe in progress to its end. BUSY
-falls when it is done. To start again, write ENABLE = 1 and restart both
+falls when it is done. No stripe starts after the write of ENABLE = 0 has
+landed, even one whose configuration copy was already held. To start again, write ENABLE = 1 and restart both
 sources at the first pixel of a stripe.
 
 After a core reset alone, the stripe that was in progress is lost. Read

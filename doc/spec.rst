@@ -533,7 +533,9 @@ row buffer. That copy frames the stripe's right rows and becomes the stripe's
 shadow configuration when its pass one starts. The prefetched rows and the
 passes that use them then agree on the width. The beat can wait in the skid
 for up to a row after its handshake at the port, while both halves of the
-ping-pong are full, so the copy point is shown by STATUS.NEXT_CFG. It rises in
+ping-pong are full, and much longer for short stripes, where the first beat of
+a stripe two ahead waits until the next stripe's pass one has started. The copy
+point is therefore shown by STATUS.NEXT_CFG. It rises in
 the cycle of the copy and reads 1 while the writer holds a copy for a stripe
 whose pass one has not started. A register write that lands before NEXT_CFG
 rises applies to that stripe, and one that lands later applies to the stripe
@@ -597,15 +599,19 @@ previous-row write position), and the allocating write of each label replaces a
 stale segment entry before it can be read.
 
 The minimum lengths are 16 clk cycles of rst_n low and 8 axil_clk cycles of
-axil_rst_n low, 16 ns each. The core reset needs at most five clk edges:
+axil_rst_n low, 16 ns each. The core reset needs at most six clk edges:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - clk edges
-   * - Synchronizer asserts rst, the first stage may resolve an edge late
+   * - Synchronizer asserts rst_early, the first stage may resolve an edge
+       late, and the port readies fall
      - up to 3
+   * - rst follows rst_early by one flop, so the logic behind the ports
+       enters reset after the readies are low
+     - 1
    * - Clock gates open, because each bank enable includes rst
      - 1
    * - Synchronous clear of valid bits, pointers, tables and flags
@@ -613,11 +619,11 @@ axil_rst_n low, 16 ns each. The core reset needs at most five clk edges:
 
 Pipelines are cleared by resetting their valid bits rather than by draining,
 so one clear edge is enough whatever their depth, and the equivalence table
-returns to identity on the same edge. Of the 16 cycles, five are needed and
-eleven are spare. The AXI4-Lite reset needs three axil_clk edges in the
-synchronizer and one to clear the register file, whose clock is not gated, and
-the core sees ENABLE = 0 on the next clk edge. That fits in five of the eight
-axil_clk cycles.
+returns to identity on the same edge. Of the 16 cycles, six are needed and
+ten are spare. The AXI4-Lite reset needs three axil_clk edges in the
+synchronizer, one for the delayed copy and one to clear the register file,
+whose clock is not gated, and the core sees ENABLE = 0 on the next clk edge.
+That fits in six of the eight axil_clk cycles.
 
 No port accepts a transfer while the logic behind it is in reset, and the
 port-level behaviour is given in the interface specification, Resets. Because

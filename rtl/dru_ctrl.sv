@@ -98,7 +98,8 @@ module dru_ctrl import dru_pkg::*; (
   logic        last_of_row;
   logic        last_of_pass;
 
-  assign begin_stripe = (phase == PHASE_IDLE) && run && cfg_next_valid;
+  // run lags ENABLE by a cycle, so the live bit is checked too. A stripe never starts after a write of ENABLE = 0 has landed.
+  assign begin_stripe = (phase == PHASE_IDLE) && run && enable && cfg_next_valid;
   assign end_pass1 = (phase == PHASE_PASS1) && !feeding && !busy_pass1 && !busy_moments;
   assign begin_pass2 = (phase == PHASE_SOLVE) && solve_done;
   assign end_stripe = (phase == PHASE_PASS2) && !feeding && !busy_pass2;
