@@ -31,6 +31,38 @@ def read_cells(netlist):
     return cells
 
 
+# The flow writes one element a line, 'CHAIN KIND INSTANCE CLOCK' under a header line. Each
+# line is rewritten into the grammar below ('chain N', 'in PORT', flop names, 'latch NAME',
+# 'out PORT'), so both are held to the same rules.
+HEADER = "# chain kind instance clock"
+
+
+def translate(path):
+    with open(path) as handle:
+        raw = handle.read().split("\n")
+    if raw and raw[-1] == "":
+        raw.pop()
+    if not raw or raw[0] != HEADER:
+        fail(f"{path}:1: expected the header '{HEADER}'")
+    lines = []
+    current = None
+    for number, line in enumerate(raw[1:], 2):
+        words = line.split(" ")
+        if len(words) != 4 or not words[0].isdigit():
+            fail(f"{path}:{number}: expected 'CHAIN KIND INSTANCE CLOCK', found '{line}'")
+        chain, kind, name, clock = words
+        if chain != current:
+            lines.append(f"chain {chain}")
+            current = chain
+        if kind in ("scan_in", "scan_out") and clock == "-":
+            lines.append(f"{'in' if kind == 'scan_in' else 'out'} {name}")
+        elif kind in ("flop", "lockup") and clock in ("clk", "axil_clk"):
+            lines.append(name if kind == "flop" else f"latch {name}")
+        else:
+            fail(f"{path}:{number}: unknown element '{line}'")
+    return lines
+
+
 def parse_chains(path, cells):
     chains = {}
     seen = set()
@@ -39,10 +71,7 @@ def parse_chains(path, cells):
     current = None
     previous_latch = False
 
-    with open(path) as handle:
-        lines = handle.read().split("\n")
-    if lines and lines[-1] == "":
-        lines.pop()
+    lines = translate(path)
 
     for number, line in enumerate(lines, 1):
         where = f"{path}:{number}"
