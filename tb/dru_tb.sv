@@ -203,6 +203,7 @@ module dru_tb;
     bit discarded[int];
     int beat_count[int];          // key serial * 4 + kind
     longint first_beat_cycle[int];
+    longint last_beat_cycle[int];
     int next_serial;
 
     // counters as the block must report them
@@ -250,12 +251,19 @@ module dru_tb;
       return first_beat_cycle.exists(key) ? first_beat_cycle[key] : -1;
     endfunction
 
+    function longint last_of(int serial, int kind);
+      int key;
+      key = serial * 4 + kind;
+      return last_beat_cycle.exists(key) ? last_beat_cycle[key] : -1;
+    endfunction
+
     function void note_beat(int serial, int kind, int index);
       int key;
       key = serial * 4 + kind;
       last_activity = clk_cycle;
       if (!beat_count.exists(key)) beat_count[key] = 0;
       if (beat_count[key] == 0) first_beat_cycle[key] = clk_cycle;
+      last_beat_cycle[key] = clk_cycle;
       if (index != beat_count[key] && kind != RESULT)
         fail($sformatf("stripe %0d kind %0d: beat %0d offered out of order", serial, kind, index));
       beat_count[key]++;
@@ -407,6 +415,15 @@ module dru_tb;
   int left_gap = 0;
   rng_t left_rng;
   bit left_hold = 0;
+  int left_stop_serial = -1;    // beats of this stripe and kind from left_stop_index on wait for left_go_cycle
+  int left_stop_kind = LEFT_ONE;
+  int left_stop_index = 0;
+  longint left_go_cycle = 0;
+
+  function automatic bit left_stopped(beat_t beat);
+    return beat.serial == left_stop_serial && beat.kind == left_stop_kind && beat.index >= left_stop_index
+           && clk_cycle < left_go_cycle;
+  endfunction
 
   always @(posedge clk) begin
     if (left_tvalid && left_tready) begin
@@ -419,7 +436,7 @@ module dru_tb;
       left_tlast <= idle_tlast();
     end else if (!left_tvalid || left_tready) begin
       while (book.left_queue.size() > 0 && book.discarded.exists(book.left_queue[0].serial)) book.left_queue.delete(0);
-      if (book.left_queue.size() > 0 && !left_hold && !left_rng.percent(left_gap)) begin
+      if (book.left_queue.size() > 0 && !left_hold && !left_stopped(book.left_queue[0]) && !left_rng.percent(left_gap)) begin
         left_beat = book.left_queue.pop_front();
         left_tvalid <= 1;
         left_tdata <= left_beat.data;
@@ -1108,6 +1125,43 @@ module dru_tb;
       m.left_map[y * m.width + x] = d;
     endfunction
 
+    // One slanted block per label, full height and split by invalid columns, so every label stays a
+    // root and takes the full solve. Row 0 has no holes and allocates every label. Below it, a pixel
+    // whose left and top neighbours are both holes finds the table full, beside labeled pixels.
+    function dru_model segment_grid(int width, int rows, int lr, int link, int fit, int hole);
+      dru_model m;
+      int pitch;
+      logic [31:0] junk;
+
+      m = new_stripe(width, rows, lr, link, fit);
+      pitch = width / SEG_DEPTH;
+      for (int y = 0; y < rows; y++) begin
+        for (int x = 0; x < width; x++) begin
+          int column;
+          int ramp;
+          int d;
+          column = x % pitch;
+          ramp = (2 * column + y) / 5;
+          d = (x / pitch) % 2 == 0 ? 24 + ramp : 39 - ramp;
+          if (column == pitch - 1 || (y > 0 && rng.permille(hole))) d = INVALID;
+          junk = rng.next();
+          m.left_map[y * width + x] = int'({junk[31:12], d[11:0]});
+        end
+      end
+
+      // Disparities 24 to 39 all match two pixels to the left.
+      for (int y = 0; y < rows; y++) begin
+        for (int x = 2; x < width; x++) begin
+          int d;
+          d = m.left_map[y * width + x] & 12'hFFF;
+          junk = rng.next();
+          if (d != INVALID) m.right_map[y * width + x - 2] = int'({junk[31:12], d[11:0]});
+        end
+      end
+      m.run();
+      return m;
+    endfunction
+
     // Every left pixel invalid and every right pixel zero, so painted pixels survive wherever x_right >= 0.
     function dru_model blank_stripe(int width, int rows, int link, int fit);
       dru_model m;
@@ -1141,13 +1195,17 @@ module dru_tb;
     s.hole = 40;
     s.speckle = 4;
     first = scenes.scene_stripe(1280, 32, 16, 16, 8, s);
-    measured = scenes.scene_stripe(1280, 32, 16, 16, 8, s);
+    measured = scenes.segment_grid(1280, 32, 16, 16, 8, 60);
     short_start = scenes.scene_stripe(16, 2, 16, 16, 8, scenes.plain_scene(2, 6, 100));
     require(first.alloc_count == SEG_DEPTH && first.unlabeled > 0, "first stripe fills the segment table");
     require(measured.alloc_count == SEG_DEPTH && measured.unlabeled > 0, "measured stripe fills the segment table");
+    require(measured.stats.merges == 0 && measured.stats.roots == SEG_DEPTH, "every label of the measured stripe a root");
+    require(measured.stats.roots_solved == SEG_DEPTH, "every root of the measured stripe solved in full");
     require(measured.stats.overflow_beside_label > 0, "overflow pixels beside labeled ones");
     $display("workload: %0d and %0d unlabeled pixels, %0d and %0d filled", first.unlabeled, measured.unlabeled,
              first.filled, measured.filled);
+    $display("workload: measured stripe has %0d roots, %0d solved in full, %0d overflow pixels beside labeled ones",
+             measured.stats.roots, measured.stats.roots_solved, measured.stats.overflow_beside_label);
 
     apply_config(first);
     enable_block();
@@ -2281,6 +2339,163 @@ module dru_tb;
     models.push_back(scenes.scene_stripe(16, 4, 16, 16, 8, scenes.plain_scene(2, 6, 100)));
     run_stripes(models, serials);
     check_idle("after allocations behind merges");
+    scenario_end();
+
+    test_stop_at_stripe_end();
+  endtask
+
+  // ENABLE CLEARED AT THE END OF A STRIPE
+  // The last two pass-two beats of a stripe wait for a chosen clk edge while the next stripe already
+  // holds its copy and first rows. Reads of STRIPES find the edge at which the stripe ends, then
+  // writes of ENABLE = 0 land around that edge. The next stripe may start only at an edge after
+  // the stripe's end and no later than the landing edge.
+  // The hold starts one beat early. Left TREADY toggles while only the last beat of a pass is due,
+  // so a held last beat could reach only every other edge.
+  typedef struct {
+    longint align;      // clk edge from which the trial is timed
+    longint offered;    // clk edge from which the last two beats are offered
+    longint finish;     // handshake of the last pass-two beat
+    longint access;     // edge that accepts the read or lands the write
+    bit     ended;      // the read already counts the stripe
+    int     right_taken;
+  } stop_trial_t;
+
+  task automatic stop_trial(input bit stop, input int lead, output stop_trial_t trial, output int serial_next);
+    dru_model first;
+    dru_model next;
+    int serial_first;
+    logic [31:0] status;
+    logic [31:0] stripes_before;
+    logic [31:0] value;
+    bit done;
+
+    first = scenes.scene_stripe(16, 3, live.lr, live.link, live.fit, scenes.plain_scene(2, 6, 100));
+    next = scenes.scene_stripe(16, 3, live.lr, live.link, live.fit, scenes.plain_scene(2, 6, 100));
+    enable_block();
+    left_stop_serial = book.next_serial;
+    left_stop_kind = LEFT_TWO;
+    left_stop_index = first.pixels() - 2;
+    left_go_cycle = 64'h7FFF_FFFF_FFFF;
+    serial_first = book.queue_stripe(first, 1);
+    serial_next = book.queue_stripe(next, 1);
+    wait_beats(serial_first, LEFT_TWO, first.pixels() - 2, 20_000);
+    wait_beats(serial_next, RIGHT, 16, 20_000);
+    repeat (40) @(posedge clk);
+    reg_read(ADDR_STATUS, status);
+    require(status == (STATUS_NEXT_CFG | 32'h7), "next copy held while pass two waits for its last beats");   // PHASE 3, BUSY
+    reg_read(ADDR_STRIPES, stripes_before);
+
+    @(posedge axil_clk);
+    trial.align = clk_cycle;
+    trial.offered = clk_cycle + 16 + lead;
+    left_go_cycle = trial.offered;
+    repeat (12) @(posedge axil_clk);
+    if (stop) begin
+      axil_write(ADDR_CTRL, 0, 4'hF, 0, 0, 0, done);
+      if (done) live.write(ADDR_CTRL, 0, 4'hF);
+      trial.access = write_land_clk;
+    end else begin
+      axil_read(ADDR_STRIPES, 0, value, done);
+      trial.access = read_accept_clk;
+      trial.ended = (value != stripes_before);
+    end
+    if (!done) fail("register access in a stop trial did not complete");
+    trial.right_taken = book.count_of(serial_next, RIGHT);
+    wait_complete(serial_first);
+    trial.finish = book.last_of(serial_first, LEFT_TWO);
+    left_stop_serial = -1;
+  endtask
+
+  // Checks one stop against the edge at which the stripe ended. offset is the landing edge minus that edge.
+  task automatic check_stop(input stop_trial_t trial, input longint offset, input int serial_next);
+    logic [31:0] status;
+    string what;
+
+    what = $sformatf("ENABLE = 0 landed %0d clk edges after the end of a stripe", offset);
+    if (offset <= 0) begin
+      repeat (100) @(posedge clk);
+      if (book.count_of(serial_next, LEFT_ONE) != 0)
+        fail($sformatf("%s: the next stripe started with its copy held (%0d left beats taken)", what,
+                       book.count_of(serial_next, LEFT_ONE)));
+      if (book.count_of(serial_next, RIGHT) != trial.right_taken)
+        fail($sformatf("%s: %0d right beats of the next stripe taken after the write", what,
+                       book.count_of(serial_next, RIGHT) - trial.right_taken));
+      book.discard_stripe(serial_next);
+    end else begin
+      wait_complete(serial_next);
+      if (!book.stripe_complete.exists(serial_next)) fail({what, ": the stripe that started did not finish"});
+    end
+
+    // BUSY must fall once and then stay low.
+    for (int k = 0; k < 4; k++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status !== 0) fail($sformatf("%s: STATUS reads %08h after the stop", what, status));
+      repeat (30) @(posedge clk);
+    end
+    expect_counters(what);
+  endtask
+
+  task automatic test_stop_at_stripe_end();
+    stop_trial_t trial;
+    stop_trial_t reads[$];
+    int serial_next;
+    int latency;
+    int candidates;
+    longint delay;
+    longint land;
+    longint offset;
+    bit covered[int];
+
+    scenario_begin("ENABLE = 0 landing around the end of a stripe with the next copy held");
+    watchdog_cycles = clk_cycle + 200_000;
+    reg_write(ADDR_WIDTH, 16);
+    reg_write(ADDR_ROWS, 3);
+    reg_write(ADDR_LR_MAX, 16);
+    reg_write(ADDR_LINK_MAX, 16);
+    reg_write(ADDR_FIT_MAX, 8);
+
+    // STRIPES counts the stripe for a read accepted at edge Q when finish + latency <= Q - 1
+    for (int lead = -12; lead <= 4; lead++) begin
+      stop_trial(0, lead, trial, serial_next);
+      wait_complete(serial_next);
+      reads.push_back(trial);
+    end
+    latency = -1;
+    candidates = 0;
+    for (int l = 0; l <= 40; l++) begin
+      bit fits;
+      fits = 1;
+      foreach (reads[i]) fits &= (reads[i].ended == (reads[i].finish + l <= reads[i].access - 1));
+      if (fits) begin
+        candidates++;
+        if (latency < 0) latency = l;
+      end
+    end
+    if (candidates != 1) begin
+      fail($sformatf("end of a stripe not found from STRIPES reads (%0d candidates)", candidates));
+      foreach (reads[i]) $display("stop read: last beat %0d, read accepted %0d, counted %0d", reads[i].finish, reads[i].access, reads[i].ended);
+      scenario_end();
+      return;
+    end
+    $display("a stripe ends %0d clk edges after its last pass-two beat", latency);
+
+    // The landing edge of the write is first taken to be that of the read, then measured.
+    delay = reads[0].finish - reads[0].offered;
+    land = reads[0].access - reads[0].align;
+    for (int target = -4; target <= 4; target++) begin
+      for (int attempt = 0; attempt < 2 && !covered.exists(target); attempt++) begin
+        stop_trial(1, int'(land - 16 - delay - latency - target), trial, serial_next);
+        land = trial.access - trial.align;
+        delay = trial.finish - trial.offered;
+        offset = trial.access - (trial.finish + latency);
+        covered[int'(offset)] = 1;
+        check_stop(trial, offset, serial_next);
+        if (error_count != scenario_start_errors) break;
+      end
+      if (error_count != scenario_start_errors) break;
+      if (!covered.exists(target)) fail($sformatf("no write of ENABLE = 0 landed %0d clk edges after the end of a stripe", target));
+    end
+    if (error_count == scenario_start_errors) restart_clean("after a stop at the end of a stripe", 24, 3);
     scenario_end();
   endtask
 
