@@ -87,8 +87,9 @@ The testbench reports the stripe period as ``FIGURE stripe_cycles N``. It is
 counted from the first pass-one input beat of a full-width stripe with a full
 segment table to the first pass-one input beat of the next stripe, with the
 sources and the sink never stalling. Sign-off holds it to at most 90,112. The
-workload run measured 83,428 cycles (2.04 cycles a pixel) at SEG_DEPTH = 64,
-and 84,835 at 128, both on RTL simulation.
+workload run measured 84,426 cycles (2.06 cycles a pixel) at SEG_DEPTH = 64 in
+RTL simulation, with all 64 labels roots and each solved as a full plane, which
+is the longest solve the table allows.
 
 
 Formats

@@ -17,7 +17,7 @@ sign-off run are the next work.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 83,428 cycles (2.04 a pixel) | RTL testbench, `+test=workload`, commit 2fd6343 |
+| Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | RTL testbench, `+test=workload`, commit b6a92a5 |
 | Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | −14.5 ps after detailed placement, estimated wires | run 02 |
 | Hold at FF and SS | slack ≥ 0 | not measured (no clock tree yet) | |
 | Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met | met at placement, worst +168 ps | run 02 |
