@@ -3,7 +3,10 @@ NUM_CORES    ?= 8
 FLOW_VARIANT ?= base
 WORK_HOME    := $(CURDIR)/build
 RESULTS      := $(WORK_HOME)/results/asap7/dru/$(FLOW_VARIANT)
+REPORTS      := $(WORK_HOME)/reports/asap7/dru/$(FLOW_VARIANT)
+VIEWS        := $(WORK_HOME)/views
 OPENROAD     ?= openroad
+RUN_OPENROAD  = $(OPENROAD) -exit -no_splash -no_init
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
 STOCK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -12,8 +15,10 @@ SYNTH_DONT_USE = $(STOCK_DONT_USE) SDF*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+ORFS_BACK_END = $(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)"
 
-.PHONY: ci bench early synth floorplan place ci-flow check-floorplan vt-mix timing-place elapsed clean
+.PHONY: ci bench early synth floorplan place cts route finish signoff views layout-checks \
+	ci-flow check-floorplan check-scan vt-mix timing-place clock-tree timing-final elapsed clean
 
 # CONTINUOUS INTEGRATION
 ci: bench ci-flow early
@@ -29,28 +34,96 @@ synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 floorplan: synth
-	$(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)" floorplan
+	$(ORFS_BACK_END) floorplan
 
 $(RESULTS)/3_3_place_gp.odb: floorplan
-	$(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)" $@
+	$(ORFS_BACK_END) $@
 
 place: floorplan
-	$(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)" place
+	$(ORFS_BACK_END) place
+
+cts: place
+	$(ORFS_BACK_END) cts
+
+route: cts
+	$(ORFS_BACK_END) route
+
+finish: route
+	$(ORFS_BACK_END) finish
+
+# SIGN-OFF
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: finish
+	@failed=""; \
+	signoff run signoff/dru.toml --out build/signoff/dru -j $(NUM_CORES) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory layout-checks FLOW_VARIANT=$(FLOW_VARIANT) || failed="$$failed layout-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: all checks passed"
+
+layout-checks:
+	@failed=""; \
+	$(RUN_OPENROAD) -python scripts/check_floorplan.py $(RESULTS)/6_final.odb || failed="$$failed floorplan"; \
+	$(RUN_OPENROAD) -python scripts/check_scan.py $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt || failed="$$failed scan"; \
+	$(RUN_OPENROAD) -python scripts/vt_mix.py $(RESULTS)/6_final.odb || failed="$$failed vt-mix"; \
+	for corner in slow fast typical; do \
+		CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+			$(RUN_OPENROAD) scripts/clock_tree.tcl || failed="$$failed clock-tree-$$corner"; \
+	done; \
+	for mode in func shift; do for corner in slow fast; do \
+		MODE=$$mode CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+			$(RUN_OPENROAD) scripts/final_timing.tcl || failed="$$failed timing-$$mode-$$corner"; \
+	done; done; \
+	tests/reset_sim/run_reset_sim.sh $(RESULTS)/6_final.v || failed="$$failed reset-sim"; \
+	tests/scan_shift/run_scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt || failed="$$failed scan-shift"; \
+	if [ -n "$$failed" ]; then echo "layout checks failed:$$failed"; exit 1; fi
+
+# The feed points follow the M9 straps, so they are written again from each new grid.
+power-sources:
+	$(RUN_OPENROAD) -python scripts/bump_sources.py $(RESULTS)/6_final.odb signoff/dru.power.toml
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own, so the fast view keeps the fast clock-to-output times.
+views: finish
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dru.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/dru.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/dru.spef
+	cp constraints/dru_func.sdc constraints/dru_shift.sdc $(VIEWS)/
+	VIEW=lef ODB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/dru.lef $(RUN_OPENROAD) scripts/views.tcl
+	for corner in slow fast; do \
+		VIEW=lib CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(VIEWS)/dru_$$corner.lib \
+			$(RUN_OPENROAD) scripts/views.tcl || exit 1; \
+	done
 
 # CHECKS
 ci-flow: $(RESULTS)/3_3_place_gp.odb
-	$(OPENROAD) -exit -no_splash -no_init -python scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
-	$(OPENROAD) -exit -no_splash -no_init -python scripts/vt_mix.py $(RESULTS)/3_3_place_gp.odb
-	ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) -exit -no_splash -no_init scripts/place_timing.tcl
+	$(RUN_OPENROAD) -python scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
+	$(RUN_OPENROAD) -python scripts/check_scan.py $(RESULTS)/3_3_place_gp.odb $(RESULTS)/scan_chains.txt
+	$(RUN_OPENROAD) -python scripts/vt_mix.py $(RESULTS)/3_3_place_gp.odb
+	ODB=$(RESULTS)/3_3_place_gp.odb $(RUN_OPENROAD) scripts/place_timing.tcl
 
 check-floorplan:
-	$(OPENROAD) -exit -no_splash -no_init -python scripts/check_floorplan.py $(RESULTS)/3_place.odb
+	$(RUN_OPENROAD) -python scripts/check_floorplan.py $(RESULTS)/3_place.odb
+
+check-scan:
+	$(RUN_OPENROAD) -python scripts/check_scan.py $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt
 
 vt-mix:
-	$(OPENROAD) -exit -no_splash -no_init -python scripts/vt_mix.py $(RESULTS)/3_place.odb
+	$(RUN_OPENROAD) -python scripts/vt_mix.py $(RESULTS)/3_place.odb
 
 timing-place:
-	ODB=$(RESULTS)/3_place.odb $(OPENROAD) -exit -no_splash -no_init scripts/place_timing.tcl
+	ODB=$(RESULTS)/3_place.odb $(RUN_OPENROAD) scripts/place_timing.tcl
+
+clock-tree:
+	for corner in slow fast typical; do \
+		CORNER=$$corner ODB=$(RESULTS)/4_cts.odb $(RUN_OPENROAD) scripts/clock_tree.tcl || exit 1; \
+	done
+
+timing-final:
+	for mode in func shift; do for corner in slow fast; do \
+		MODE=$$mode CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+			$(RUN_OPENROAD) scripts/final_timing.tcl || exit 1; \
+	done; done
 
 elapsed:
 	@$(ORFS) elapsed

@@ -8,7 +8,9 @@ PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE           = $(PROJECT_DIR)/constraints/dru_func.sdc
+# The flow reads the functional constraints with the scan enable free. The flow copies SDC_FILE, so it finds the mode files by this folder.
+export DRU_CONSTRAINTS    = $(PROJECT_DIR)/constraints
+export SDC_FILE           = $(DRU_CONSTRAINTS)/dru_flow.sdc
 # The flow drops SDC_FILE before the clock tree stage, which reads the SDC again under this name.
 export DRU_SDC_FILE       = $(SDC_FILE)
 
@@ -44,7 +46,6 @@ export MACRO_PLACE_HALO    = 0 0
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/pdn_straps.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
@@ -54,10 +55,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/global_connect.tcl
 
 # CLOCK TREE
+# RVT buffers only. The macros' clock pins sit behind their own clock gates, which the tree builder places on one gate tree and balances against the register tree with delay buffers.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx16f_ASAP7_75t_R \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20

@@ -6,20 +6,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 and vertical M9 straps that drop onto every rail by via stacks. M3 to M7 carry only those stacks.
-# The M8 straps are added after this grid, because pdngen takes M8 for the rails' strap layer and then reports every gap between M8 straps as an unconnected channel.
+# Rails on M1 and M2 rise to an M8 and M9 mesh through narrow M5, M6 and M7 straps.
+# A direct stack from the 18 nm M2 rails to M9 leaves its M5 to M6 cut out, because the kit's V5 rules need either a 24 nm M5 wire or a 288 nm M6 strap. The M5 and M6 straps give the cut its 288 nm strap.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.96 -spacing 1.2 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.4
 
 add_pdn_connect -grid core -layers {M1 M2}
-# Cut pitch of 0.114 um, the deck's spacing for V8 and above that of V6.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches of 78 nm on V6 and 114 nm on V8 keep the via arrays at the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
-# The macros draw several times the logic's current density, so the M9 straps over them are four times denser and land on their M4 supply bars.
-define_pdn_grid -name sram -voltage_domains CORE -macro -grid_over_boundary \
+# The core M5 straps cross every macro and land on its M4 supply bars.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M9 -width 0.48 -spacing 0.6 -pitch 2.7 -offset 0.4
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M5}

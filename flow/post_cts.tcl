@@ -3,5 +3,8 @@
 set ::clock_tree_built 1
 source $::env(DRU_SDC_FILE)
 
+# REPAIR AND LEGALIZE
 repair_timing_helper
 detailed_placement
+check_placement
+global_connect

@@ -8,12 +8,12 @@ odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 output = sys.argv[2]
 dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-width = die.xMax() / dbu
-height = die.yMax() / dbu
+core = block.getCoreArea()
+width = core.xMax() / dbu
+height = core.yMax() / dbu
 
 # BUMP PLAN
-# Each rail has bumps on a 50 um grid, and the VSS grid is offset by half a pitch in both directions.
+# Each rail has bumps on a 50 um grid, and the VSS grid is offset by half a pitch in both directions. A bump counts when its centre lies over the core; its pad may overhang the block's edge.
 pitch = 50.0
 pad = 16.0
 origins = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
@@ -22,9 +22,9 @@ origins = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 def bump_centres(origin):
     centres = []
     y = origin[1]
-    while y + pad / 2 <= height:
+    while y <= height:
         x = origin[0]
-        while x + pad / 2 <= width:
+        while x <= width:
             centres.append((x, y))
             x += pitch
         y += pitch

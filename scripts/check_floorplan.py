@@ -42,7 +42,8 @@ def settings(path):
 
 
 # UTILIZATION
-instances = list(block.getInsts())
+# Filler and decap cells are left out, so the figure is the same before and after fill.
+instances = [inst for inst in block.getInsts() if not inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
 macros = [inst for inst in instances if inst.getMaster().isBlock()]
 cells = [inst for inst in instances if not inst.getMaster().isBlock()]
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in instances)
@@ -187,7 +188,7 @@ for net in block.getNets():
             if not box.isVia() and max(box.getDX(), box.getDY()) > 5 * dbu:
                 layer = box.getTechLayer().getName()
                 strap_layers[layer] = strap_layers.get(layer, 0) + 1
-check("power layers", set(strap_layers) == {"M1", "M2", "M8", "M9"},
+check("power layers", set(strap_layers) == {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
       "straps on " + ", ".join(f"{layer} {count}" for layer, count in sorted(strap_layers.items())))
 power_pins = {box.getTechLayer().getName() for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
               for bpin in bterm.getBPins() for box in bpin.getBoxes()}

@@ -16,7 +16,7 @@ block = db.getChip().getBlock()
 core = block.getCoreArea()
 
 # COUNT
-# Fill, tap and decap cells are left out of the mix but count towards utilization.
+# Fill and decap cells are left out of both figures. Taps count towards utilization only.
 flavours = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 counts = {name: 0 for name in flavours.values()}
 areas = {name: 0 for name in flavours.values()}

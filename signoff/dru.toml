@@ -37,6 +37,14 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# SCAN PORTS IN FUNC MODE
+# scan_in feeds only scan inputs, which scan_en = 0 deselects, and scan_out is not observed in func mode, so both carry a zero budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -56,6 +64,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to axil_clk flops"
 
 # RESETS
 [[crossing]]
