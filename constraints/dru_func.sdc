@@ -84,8 +84,8 @@ set_max_delay 300 -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports axil_rst_n]
 
 # SCAN
-# scan_in and scan_out carry data only while scan_en is high, which this mode excludes. They get the whole cycle here and the tester's budget in shift mode.
-set_input_delay {*}$core_edge -max 0 [get_ports {scan_in[*]}]
+# scan_in and scan_out carry data only while scan_en is high, which this mode excludes. They are held to the stream pins' budget here and to the tester's in shift mode.
+set_input_delay {*}$core_edge -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

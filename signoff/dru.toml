@@ -38,12 +38,12 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # SCAN PORTS IN FUNC MODE
-# scan_in feeds only scan inputs, which scan_en = 0 deselects, and scan_out is not observed in func mode, so both carry a zero budget there.
+# scan_in feeds only scan inputs, which scan_en = 0 deselects, and scan_out is not observed in func mode. Both are held to the stream pins' budget there.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
 
 # MACROS
 [[macro]]
@@ -64,6 +64,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axis_result_tdata[21]", "m_axis_result_tdata[22]", "m_axis_result_tdata[23]", "m_axis_result_tdata[24]",
+  "m_axis_result_tdata[25]", "m_axis_result_tdata[26]", "m_axis_result_tdata[27]", "m_axis_result_tdata[28]",
+  "m_axis_result_tdata[29]", "m_axis_result_tdata[30]", "s_axil_bresp[0]", "s_axil_bresp[1]",
+  "s_axil_rresp[0]", "s_axil_rresp[1]",
+]
+reason = "result bits 30 to 21 are 0 in both word formats, and every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+  "s_axis_left_tdata[20]", "s_axis_left_tdata[21]", "s_axis_left_tdata[22]", "s_axis_left_tdata[23]",
+  "s_axis_left_tdata[24]", "s_axis_left_tdata[25]", "s_axis_left_tdata[26]", "s_axis_left_tdata[27]",
+  "s_axis_left_tdata[28]", "s_axis_left_tdata[29]", "s_axis_left_tdata[30]", "s_axis_left_tdata[31]",
+  "s_axis_right_tdata[12]", "s_axis_right_tdata[13]", "s_axis_right_tdata[14]", "s_axis_right_tdata[15]",
+  "s_axis_right_tdata[16]", "s_axis_right_tdata[17]", "s_axis_right_tdata[18]", "s_axis_right_tdata[19]",
+  "s_axis_right_tdata[20]", "s_axis_right_tdata[21]", "s_axis_right_tdata[22]", "s_axis_right_tdata[23]",
+  "s_axis_right_tdata[24]", "s_axis_right_tdata[25]", "s_axis_right_tdata[26]", "s_axis_right_tdata[27]",
+  "s_axis_right_tdata[28]", "s_axis_right_tdata[29]", "s_axis_right_tdata[30]", "s_axis_right_tdata[31]",
+]
+reason = "address bits 1 to 0 are ignored, and the stream words carry no data above the pixel's bits (left 19 to 0, right 11 to 0)"
 
 [[allow]]
 what = "latch"
