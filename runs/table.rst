@@ -35,3 +35,12 @@ reached.
      - -
      - -
      - 10,840 (47.9%)
+   * - 03 (base)
+     - 340b1c3
+     - GDS, sign-off
+     - -27.6
+     - -135
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 11,309 (56.8%)

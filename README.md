@@ -7,30 +7,35 @@ segment and fills the invalid pixels from it, in two passes over each 32-row
 stripe. It is one flat ASAP7 block (`dru`) at 1.0 GHz with seven SRAM macros,
 three AXI4-Stream ports and an AXI4-Lite register interface.
 
-![Placement, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey](doc/images/placement.png)
+![Routed layout, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey; fill dark](doc/images/routed.png)
 
-The picture is the detailed placement of run 02. The block is not signed off
-yet: it has been taken through placement, and the clock tree, routing and the
-sign-off run are the next work.
+The picture is the routed layout of run 03. **The block is not signed off.**
+The first full sign-off run (run 03, on a layout one RTL commit behind the
+current one) passed 22 checks and failed setup at SS by 27.6 ps and VSS drop
+by 0.09 points; every open item stands in signoff/pending with its figure.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | RTL testbench, `+test=workload`, commit b6a92a5 |
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | −14.5 ps after detailed placement, estimated wires | run 02 |
-| Hold at FF and SS | slack ≥ 0 | not measured (no clock tree yet) | |
-| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met | met at placement, worst +168 ps | run 02 |
-| Placed standard cells | about 50,000 | 46,146 before the clock tree and repair | run 02 |
-| Utilization | 54% at RTL freeze | 54.0% at global placement, core 201.96 × 99.36 um, die 206.28 × 103.68 um | CI flow, commit after run 02 |
-| SLVT share | at most 35% | 6.9% | run 02, placement |
-| RVT share | at least 30% | 88.1% | run 02, placement |
-| Static IR drop | at most 3% a rail | not run | |
-| Sign-off | SIGNOFF PASS | not run on a routed layout | |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | −27.6 ps, 10 endpoints (func); shift +244.7 ps | sign-off, run 03 |
+| Hold at FF and SS | slack ≥ 0 | +11.5 ps (FF), +12.7 ps (SS) | sign-off, run 03 |
+| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 19 ps | sign-off, run 03 |
+| Placed standard cells | about 50,000 | 52,776 (taps, fill and decap excluded) | sign-off, run 03 |
+| Utilization | 54% at RTL freeze | 54.0% at placement, 56.8% routed; core 201.96 × 99.36 um, die 206.28 × 103.68 um (21,387 um²) | sign-off, run 03 |
+| Clock skew and insertion, clk at SS | (own measurement) | 52 ps skew, 427 ps mean insertion; axil_clk 212 ps | sign-off and own script, run 03 |
+| SLVT share | at most 35% | 6.7% (before Vt recovery) | own script, run 03 |
+| RVT share | at least 30% | 88.3% | own script, run 03 |
+| Static IR drop | at most 3% a rail | VDD within 3%, VSS 3.09% | sign-off, run 03 |
+| Power on the workload | (recorded) | 43.0 mW, of which macros 35.7 mW (estimate, typical-only macro model) | sign-off, run 03 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 03 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, ir, and gatesim and rtl (stale layout) | run 03 |
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
-Figures at placement rest on estimated wires and on the typical-only
-Liberty of the SRAM macros, so they are estimates.
+Figures that involve the SRAM macros rest on their typical-only Liberty and are
+estimates. The project's own clock-tree check fails on slew at typical (77.7
+ps at a macro clock pin against 60 ps) and is listed in signoff/pending.
 
 ## Layout of the repository
 
@@ -64,6 +69,11 @@ lock,design,bench,mutants`, the flow through global placement with the
 floorplan, Vt-mix and placement timing checks, and `signoff run --early` on the
 placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make
-check-floorplan`, `make vt-mix`, `make timing-place`. Build results go under
+`make signoff` rebuilds every stage from a clean checkout to GDS (about 65
+minutes of flow on 8 cores), then runs `signoff run signoff/dru.toml` and the
+project's own checks (floorplan, scan chains, Vt mix, clock tree, timing per
+mode and corner, four-state reset simulation, scan shift simulation), and fails
+at the end if any failed. `make views` writes the hand-off views (GDS, LEF, SS
+and FF Liberty, netlist, SPEF, SDC) to build/views/. Stage targets: `make
+synth`, `floorplan`, `place`, `cts`, `route`, `finish`. Build results go under
 build/, which may be a link to a cache folder.
