@@ -132,7 +132,7 @@ multiplier, the radix-2 dividers, the configuration copy point with NEXT_CFG
 and RESTART, the early reset of the port readies, the resized outline and the
 TLAST_ERR clear. The operand and quotient widths of all 24 products and the
 three dividers, the macro fit of the outline and the clear were recomputed and
-held. Six faults were shown.
+held. Six faults were shown, and a seventh came from the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +189,13 @@ held. Six faults were shown.
      - The derivation is corrected. Sixteen cycles still leave ten spare.
      - Four-state reset simulation and ``+test=reset_random`` at the minimum
        lengths
+   * - 17
+     - The planned grid reached the M2 rails from M9 by via stacks with no
+       straps on M3 to M7. The kit's via rules leave out the M5 to M6 cut of
+       such a stack, so the grid was not connected, and the stacks left no
+       vertical routing capacity under the M9 straps (GRT-0232).
+     - high
+     - Narrow straps on M5, M6 and M7 carry the rails up to the M8 and M9
+       mesh. The specification's power grid section gives their widths.
+     - Sign-off grid check (7 of 7) and global route without overflow in
+       run 03

@@ -919,8 +919,14 @@ Power grid
 ----------
 
 Cell rails run on M1 and M2, as the kit's cells need. The mesh is M8
-(horizontal) and M9 (vertical) straps, with M9 reaching the rails and the
-macros' M4 pins by via stacks. M3 to M7 carry no power straps.
+(horizontal) and M9 (vertical) straps, 1.6 um wide at a 10.8 um pitch. The plan
+had M9 reach the rails by via stacks alone, with no straps on M3 to M7. On the
+first layout that grid was not connected, because a stack from the 18 nm M2
+rails cannot place its M5 to M6 cut under the kit's via rules, and the stacks
+also blocked the vertical tracks under every M9 strap. The rails therefore rise
+through narrow straps: M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um) and M7
+(0.544 um at 10.8 um). They take about 2% of the M5 and M6 tracks and 5% of
+M7. The M5 straps cross the macros and land on their M4 supply bars.
 
 .. list-table::
    :header-rows: 1
