@@ -925,8 +925,7 @@ first layout that grid was not connected, because a stack from the 18 nm M2
 rails cannot place its M5 to M6 cut under the kit's via rules, and the stacks
 also blocked the vertical tracks under every M9 strap. The rails therefore rise
 through narrow straps: M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um) and M7
-(0.544 um at 10.8 um). They take about 2% of the M5 and M6 tracks and 5% of
-M7. The M5 straps cross the macros and land on their M4 supply bars.
+(0.544 um at 10.8 um), a pair of each rail in every pitch. The M5 straps cross the macros and land on their M4 supply bars.
 
 .. list-table::
    :header-rows: 1
