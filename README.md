@@ -37,6 +37,19 @@ Figures that involve the SRAM macros rest on their typical-only Liberty and are
 estimates. The project's own clock-tree check fails on slew at typical (77.7
 ps at a macro clock pin against 60 ps) and is listed in signoff/pending.
 
+## Known weaknesses
+
+- Three mutants of the last draw survive the testbench, and no test at the
+  ports can show them: a write-mask bit of entry bit 246, which is written 0
+  and never read; the pass-one clock gate held open, which only reloads data
+  flops that nothing reads outside a valid beat; and the solver's busy term
+  stuck at 0, which feeds only a gate enable that the solve phase already
+  holds high.
+- The segment-table read-add-write misses setup at SS by 27.6 ps (run 03).
+- VSS drop reads 3.09% at the west end, 35 um from the nearest VSS bump.
+- Clock slew at typical reaches 77.7 ps at a macro clock pin.
+- The layout of run 03 is one RTL commit behind, so gatesim and rtl fail on it.
+
 ## Layout of the repository
 
 | Folder | Contents |
