@@ -135,8 +135,8 @@ module dru_solver (
   // FOLD
   // A label reads its root and then its own entry, and the sum is written four cycles after the
   // issue. A root read before that write returns the old word. The label issued two cycles
-  // later takes the sum register instead, and one that would issue three cycles later with the
-  // same root waits a cycle, because the sum register is overwritten before its root word arrives.
+  // later takes the sum instead, and one that would issue three cycles later with the same root
+  // waits a cycle, because the sum is gone before its root word arrives.
   sums_t      entry;
   sums_t      fold_sum;
   logic       fold_issue;
@@ -187,18 +187,24 @@ module dru_solver (
     fold_write_root <= fold_add_root;
   end
 
-  // The adder sees the macro word and the entry register only, with no select after it.
+  // The label's word is registered straight from the macro, and the sum is formed in the write
+  // cycle. The macro's late clock and access time then stay out of the adder's cycle. Entry and
+  // the registered word hold still through that cycle, because issues are two cycles apart.
+  sums_t label_word;
+
   always_ff @(posedge clk_solve) begin
-    fold_sum.n   <= entry.n   + rd_data[15:0];
-    fold_sum.sx  <= entry.sx  + rd_data[40:16];
-    fold_sum.sy  <= entry.sy  + rd_data[60:41];
-    fold_sum.sd  <= entry.sd  + rd_data[88:61];
-    fold_sum.sxx <= entry.sxx + rd_data[123:89];
-    fold_sum.syy <= entry.syy + rd_data[147:124];
-    fold_sum.sxy <= entry.sxy + rd_data[176:148];
-    fold_sum.sxd <= entry.sxd + rd_data[213:177];
-    fold_sum.syd <= entry.syd + rd_data[245:214];
+    label_word <= rd_data;
   end
+
+  assign fold_sum.n   = entry.n   + label_word.n;
+  assign fold_sum.sx  = entry.sx  + label_word.sx;
+  assign fold_sum.sy  = entry.sy  + label_word.sy;
+  assign fold_sum.sd  = entry.sd  + label_word.sd;
+  assign fold_sum.sxx = entry.sxx + label_word.sxx;
+  assign fold_sum.syy = entry.syy + label_word.syy;
+  assign fold_sum.sxy = entry.sxy + label_word.sxy;
+  assign fold_sum.sxd = entry.sxd + label_word.sxd;
+  assign fold_sum.syd = entry.syd + label_word.syd;
 
   // ROOT SCAN
   logic       root_take;
