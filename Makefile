@@ -24,7 +24,7 @@ ORFS_BACK_END = $(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)"
 ci: bench ci-flow early
 
 bench:
-	signoff run signoff/dru.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(NUM_CORES)
+	signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(NUM_CORES)
 
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/dru.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(NUM_CORES)

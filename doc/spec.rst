@@ -370,7 +370,9 @@ directly into its root, and no partial sum has to move twice. Entries at or
 above A belong to earlier stripes and are not read by the fold or the solve.
 Each label takes two reads and one write, about 270 cycles for 128 labels.
 Consecutive labels with the same root write and read the same entry, and the
-fold uses the same bypass as pass one for them.
+fold uses the same bypass as pass one for them. The label's own word is
+registered as it leaves the macro, and its sum is formed in the write cycle,
+so the macro's access time and the 37-bit adder fall in different cycles.
 
 Solve
 ~~~~~
@@ -852,8 +854,12 @@ freeze for 54% utilization, counting macros. Our estimate uses 0.36 um² for a
 scan flop and about 0.08 um² for the average other cell (a NAND2x1 is
 0.087 um²). The 7,300 flops then take about 2,700 um² and the other 42,700
 cells about 3,400 um². With 3,933 um² of macros, that is about 10,000 um², or
-18,600 um² at 54%. We start from a die of 200 × 100 um. The outline is fixed
-from the first full synthesis and placement.
+18,600 um² at 54%. We started from a die of 200 × 100 um. At RTL freeze the
+outline was sized from the first routed layout (run 03), whose standard cells,
+taps and macros took 11,309 um². At 54% and about 2:1 that gives a core of
+205.20 × 101.52 um inside a 2.16 um margin, and a die of 209.52 × 105.84 um
+(22,176 um²). Both die sides are multiples of 1.08 um, four rows and twenty
+sites.
 
 All seven macros stand against the north edge in data-flow order from west to
 east: right row A over B, previous row, segment table 0 over 2 and segment table
@@ -919,7 +925,10 @@ Power grid
 ----------
 
 Cell rails run on M1 and M2, as the kit's cells need. The mesh is M8
-(horizontal) and M9 (vertical) straps, 1.6 um wide at a 10.8 um pitch. The plan
+(horizontal) and M9 (vertical) straps, 1.6 um wide with a pair of rails every
+5.4 um, which leaves the kit's 1 um wide-metal spacing between straps. Neither
+layer carries signals. At a 10.8 um pitch the first layout read 3.09% of VSS
+drop at the west-end macros. The plan
 had M9 reach the rails by via stacks alone, with no straps on M3 to M7. On the
 first layout that grid was not connected, because a stack from the 18 nm M2
 rails cannot place its M5 to M6 cut under the kit's via rules, and the stacks
@@ -995,3 +1004,13 @@ reports the shares of SLVT and RVT among standard cells, with fill, tap and
 decap cells left out. On the recovered database, SLVT must be at most 35% of
 cells and RVT at least 30%. The SLVT cap comes from the product's standby
 budget.
+
+
+RTL freeze
+----------
+
+The RTL was frozen at commit b311cb8, after the first routed layout (run 03)
+called for one last change, the registered segment-table read word of the
+fold. The outline above was sized at the same point. A later RTL change needs
+a reason from a report, a review or a failing test, given in its commit
+message.

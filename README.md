@@ -37,6 +37,12 @@ Figures that involve the SRAM macros rest on their typical-only Liberty and are
 estimates. The project's own clock-tree check fails on slew at typical (77.7
 ps at a macro clock pin against 60 ps) and is listed in signoff/pending.
 
+## RTL freeze
+
+The RTL is frozen at commit b311cb8 (the registered segment-table read word of
+the fold). Coverage runs in CI from then on. A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit message.
+
 ## Known weaknesses
 
 - Three mutants of the last draw survive the testbench, and no test at the
@@ -77,8 +83,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the testbench and mutants through `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with the
+It runs the testbench, coverage and mutants through `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement with the
 floorplan, Vt-mix and placement timing checks, and `signoff run --early` on the
 placed database.
 
