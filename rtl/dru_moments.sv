@@ -56,6 +56,11 @@ module dru_moments (
     in_d     <= mom_d;
   end
 
+  // READ
+  // The entry is read while the products are formed, so the macro word is registered before the add.
+  assign rd_en   = in_valid && !in_alloc;
+  assign rd_addr = in_label;
+
   // PARTIAL PRODUCTS
   // The two 11-bit by 12-bit products are split at bit 6 and joined in the next stage.
   logic        prod_valid;
@@ -97,20 +102,29 @@ module dru_moments (
     prod_yd      <= in_y * in_d;
   end
 
-  // READ AND BYPASS SELECT
+  // BYPASS SELECT
   logic        add_valid;
   logic        add_alloc;
   logic [6:0]  add_label;
   logic        add_from_write;
+  logic        add_from_history;
   logic        add_from_macro;
+  sums_t       add_read;
   sums_t       add_moments;
   logic        write_valid;
   logic [6:0]  write_label;
   sums_t       write_sums;
+  logic        history_valid;
+  logic [6:0]  history_label;
   sums_t       history_sums;
+  sums_t       history_old_sums;
+  logic        write_match;
+  logic        history_match;
+  logic        history_old_match;
 
-  assign rd_en   = prod_valid && !prod_alloc;
-  assign rd_addr = prod_label;
+  assign write_match       = add_valid && (add_label == prod_label);
+  assign history_match     = write_valid && (write_label == prod_label);
+  assign history_old_match = history_valid && (history_label == prod_label);
 
   always_ff @(posedge clk_pass1) begin
     if (rst) begin
@@ -124,8 +138,10 @@ module dru_moments (
   always_ff @(posedge clk_pass1) begin
     add_alloc        <= prod_alloc;
     add_label        <= prod_label;
-    add_from_write   <= add_valid && (add_label == prod_label);
-    add_from_macro   <= !prod_alloc && !(add_valid && (add_label == prod_label)) && !(write_valid && (write_label == prod_label));
+    add_from_write   <= write_match;
+    add_from_history <= !write_match && history_match;
+    add_from_macro   <= !prod_alloc && !write_match && !history_match && !history_old_match;
+    add_read         <= rd_data;
     add_moments      <= '0;
     if (prod_fit) begin
       add_moments.n   <= 16'd1;
@@ -141,9 +157,9 @@ module dru_moments (
   end
 
   // FIELD ADD
-  // The two writes still in flight to the same label are taken from the write and history registers,
-  // because the macro returns the old word for a read on the edge of a write. The bypass word is
-  // formed from flops while the macro is read, so the macro word passes one mux only.
+  // The read leaves two cycles before the add, so the three writes still in flight to the same
+  // label are taken from the write and history registers, the newest first. A read on the edge of
+  // a write returns the old word.
   sums_t bypass;
   sums_t base;
   sums_t sum;
@@ -153,12 +169,14 @@ module dru_moments (
       bypass = '0;
     end else if (add_from_write) begin
       bypass = write_sums;
-    end else begin
+    end else if (add_from_history) begin
       bypass = history_sums;
+    end else begin
+      bypass = history_old_sums;
     end
   end
 
-  assign base = add_from_macro ? sums_t'(rd_data) : bypass;
+  assign base = add_from_macro ? add_read : bypass;
 
   assign sum.n   = base.n   + add_moments.n;
   assign sum.sx  = base.sx  + add_moments.sx;
@@ -180,9 +198,19 @@ module dru_moments (
   end
 
   always_ff @(posedge clk_pass1) begin
-    write_label  <= add_label;
-    write_sums   <= sum;
-    history_sums <= write_sums;
+    if (rst) begin
+      history_valid <= 1'b0;
+    end else begin
+      history_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk_pass1) begin
+    write_label      <= add_label;
+    write_sums       <= sum;
+    history_label    <= write_label;
+    history_sums     <= write_sums;
+    history_old_sums <= history_sums;
   end
 
   assign wr_en   = write_valid;
