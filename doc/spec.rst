@@ -344,11 +344,13 @@ In pass one, each labeled pixel updates its label's entry:
 - Other pixels leave the table alone.
 
 The update is a read-add-write at one pixel a cycle. The read port is
-addressed in cycle t, the sum is formed in cycle t+1, and the write port writes
-it in cycle t+2. A read and a write of one entry in the same cycle return the
-old word, and the writes of the two previous pixels are still missing from the
-macro output. A two-deep 256-bit bypass supplies them, the newer first, and
-treats an allocation in flight as a full overwrite.
+addressed in cycle t, the macro word is registered at the end of cycle t+1,
+the sum is formed in cycle t+2, and the write port writes it in cycle t+3. The
+macro's access time and the adder thus fall in different cycles. A read and a
+write of one entry in the same cycle return the old word, so the writes of the
+three previous pixels are still missing from the registered word. A
+three-deep 256-bit bypass supplies them, the newest first, and treats an
+allocation in flight as a full overwrite.
 
 
 Between the passes
@@ -1009,8 +1011,9 @@ budget.
 RTL freeze
 ----------
 
-The RTL was frozen at commit b311cb8, after the first routed layout (run 03)
-called for one last change, the registered segment-table read word of the
-fold. The outline above was sized at the same point. A later RTL change needs
+The RTL was frozen at commit a737f6a. The first routed layout (run 03) and the
+placement of run 04 called for the last two changes, which register the
+segment-table read word ahead of the fold adder (b311cb8) and ahead of the
+moment adder (a737f6a). The outline above was sized at the same point. A later RTL change needs
 a reason from a report, a review or a failing test, given in its commit
 message.

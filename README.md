@@ -39,8 +39,9 @@ ps at a macro clock pin against 60 ps) and is listed in signoff/pending.
 
 ## RTL freeze
 
-The RTL is frozen at commit b311cb8 (the registered segment-table read word of
-the fold). Coverage runs in CI from then on. A later RTL change needs a reason
+The RTL is frozen at commit a737f6a, after the registered segment-table read words
+of the fold (b311cb8) and of the moment accumulation (a737f6a). Coverage runs in CI
+from then on. A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message.
 
 ## Known weaknesses
