@@ -77,9 +77,9 @@ layout-checks:
 	tests/scan_shift/run_scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt || failed="$$failed scan-shift"; \
 	if [ -n "$$failed" ]; then echo "layout checks failed:$$failed"; exit 1; fi
 
-# The feed points follow the M9 straps, so they are written again from each new grid.
+# The feed points follow the M9 straps, so they are written again from each new grid. The grid is complete after the floorplan.
 power-sources:
-	$(RUN_OPENROAD) -python scripts/bump_sources.py $(RESULTS)/6_final.odb signoff/dru.power.toml
+	$(RUN_OPENROAD) -python scripts/bump_sources.py $(RESULTS)/2_floorplan.odb signoff/dru.power.toml
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own, so the fast view keeps the fast clock-to-output times.

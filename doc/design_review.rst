@@ -87,9 +87,8 @@ testbench run or sign-off run named below.
      - A bump array of each rail at 50 um, with 16 um pads modelled as feed
        points on every M9 strap beneath them and one bump of each rail over
        the segment-table cluster. The integration notes state the bump plan.
-     - Sign-off IR drop run of the first full layout with these power
-       sources, and its drop map kept with the run record (planned, not run
-       yet)
+     - Sign-off ir check of runs 03 and 04 with these power sources, and the
+       drop map in the record of run 04
    * - 8
      - The kit's macro Liberty charges 1.345 pJ per edge on all eleven macro
        clock pins, about 30 mW if they run free, and sign-off adds the stated
@@ -98,8 +97,8 @@ testbench run or sign-off run named below.
      - Macro clocks are gated in their wrappers while the port is idle. The
        first placed power run shows how the two figures combine, and the
        grid is sized for the sum.
-     - Sign-off power run of the first full layout, with the macro rows quoted
-       in its run record (planned, not run yet)
+     - Sign-off power check of runs 03 and 04, with the macro rows quoted
+       in their run records
    * - 9
      - Prefetching the next right row fixes that stripe's configuration too
        early, and a stale prefetched row and its copy survive a re-enable after
@@ -132,7 +131,9 @@ multiplier, the radix-2 dividers, the configuration copy point with NEXT_CFG
 and RESTART, the early reset of the port readies, the resized outline and the
 TLAST_ERR clear. The operand and quotient widths of all 24 products and the
 three dividers, the macro fit of the outline and the clear were recomputed and
-held. Six faults were shown, and a seventh came from the first layout.
+held. Six faults were shown, and a seventh came from the first layout. Rows
+18 to 20 came from the sign-off run of the first layout (run 03) and the
+placement of run 04, and their fixes were reviewed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -172,9 +173,8 @@ held. Six faults were shown, and a seventh came from the first layout.
      - The depth was chosen on an estimate of what the clock tree and hold
        repair add. At 96 the placed count would be about 49,200 before them.
      - medium
-     - Kept at 64. The count after the clock tree and repair decides it, and
-       is recorded in runs/ when the first routed layout exists.
-     - First routed run (planned)
+     - Kept at 64. The count after the clock tree and repair decides it.
+     - Run 03: 52,776 routed standard cells
    * - 15
      - The workload's measured stripe solved only about 41 full planes, so
        the stripe period figure missed the worst case of 64 full solves.
@@ -199,3 +199,33 @@ held. Six faults were shown, and a seventh came from the first layout.
        mesh. The specification's power grid section gives their widths.
      - Sign-off grid check (7 of 7) and global route without overflow in
        run 03
+   * - 18
+     - The fold adds the segment-table word straight from the macro. The
+       macro's clock arrives about 95 ps after the solver's, and its access
+       time is 240 ps, so a 37-bit carry chain after it missed setup at SS by
+       27.6 ps on ten endpoints (run 03).
+     - high
+     - The label's word is registered as it leaves the macro, and the sum is
+       formed in the write cycle from two registers, with the same cycle
+       counts.
+     - Testbench (bit-exact fold and solve results) and the sign-off slack
+       check of run 05
+   * - 19
+     - The moment accumulation has the same structure, a macro word through
+       the bypass select into a 35-bit adder, and missed setup by 57 ps at
+       placement and 80 ps after the clock tree (run 04).
+     - high
+     - The entry is read a cycle earlier, from the input stage, and the macro
+       word is registered beside the add stage's operands. A third bypass
+       word covers the write that is now also in flight. The stripe period
+       is unchanged.
+     - Testbench (bit-exact moments through the workload and stripe runs),
+       mutants, and the sign-off slack check of run 05
+   * - 20
+     - With M8 and M9 straps at a 10.8 um pitch the VSS drop reached 3.09% at
+       the west-end macros, which lie west of the first VSS bump column (x =
+       50 um).
+     - medium
+     - M8 and M9 carry no signals, so their straps are set at a 5.4 um pitch,
+       the densest that keeps the kit's 1 um wide-metal spacing.
+     - Sign-off ir check of run 05, with the drop map in its run record
