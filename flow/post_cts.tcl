@@ -16,6 +16,40 @@ foreach port {clk axil_clk} {
 }
 estimate_parasitics -placement
 
+# AXIL_CLK BALANCE
+# The clk registers sit behind clock gates, and the tree builder delays its ungated branch to match them, while axil_clk has no gate. Its registers then see the clock about 290 ps earlier at SS, and every path from axil_clk to clk needs that much hold delay. Buffers behind the axil_clk pin buffer bring its mean register arrival within half a stage of clk's.
+proc mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [dict get $means slow]
+}
+
+set axil_pin_buffer [[lindex [[[$block findBTerm axil_clk] getNet] getITerms] 0] getInst]
+set axil_root_input {}
+foreach iterm [[[$axil_pin_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set axil_root_input $iterm
+  }
+}
+set balance_location [[$axil_pin_buffer getBBox] xMin]
+set balance_location [list [expr {$balance_location / double($dbu) + 2.0}] \
+  [expr {[[$axil_pin_buffer getBBox] yMin] / double($dbu)}]]
+set gap [expr {[mean_arrival clk] - [mean_arrival axil_clk]}]
+set stage_delay 30e-12
+set stages 0
+while {$gap > $stage_delay / 2} {
+  insert_buffer -net [[$axil_root_input getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_R \
+    -location $balance_location -buffer_name axil_clk_balance
+  estimate_parasitics -placement
+  set new_gap [expr {[mean_arrival clk] - [mean_arrival axil_clk]}]
+  set stage_delay [expr {$gap - $new_gap}]
+  set gap $new_gap
+  incr stages
+  if {$stage_delay <= 0 || $stages > 20} {
+    utl::error FLW 760 "axil_clk balance: [format %.1f [expr {$gap * 1e12}]] ps left after $stages stages"
+  }
+}
+utl::info FLW 761 "axil_clk balance: $stages buffers, clk arrives [format %.1f [expr {$gap * 1e12}]] ps after axil_clk at SS"
+
 # REPAIR AND LEGALIZE
 repair_timing_helper
 detailed_placement
