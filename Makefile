@@ -6,6 +6,8 @@ RESULTS      := $(WORK_HOME)/results/asap7/dru/$(FLOW_VARIANT)
 REPORTS      := $(WORK_HOME)/reports/asap7/dru/$(FLOW_VARIANT)
 VIEWS        := $(WORK_HOME)/views
 OPENROAD     ?= openroad
+# make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 RUN_OPENROAD  = $(OPENROAD) -exit -no_splash -no_init
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
@@ -55,7 +57,7 @@ finish: route
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: finish
 	@failed=""; \
-	signoff run signoff/dru.toml --out build/signoff/dru -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run signoff/dru.toml $(SIGNOFF_ARGS) --out build/signoff/dru -j $(NUM_CORES) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory layout-checks FLOW_VARIANT=$(FLOW_VARIANT) || failed="$$failed layout-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all checks passed"

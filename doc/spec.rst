@@ -371,8 +371,10 @@ root of e, and a root is not a source. Each non-root entry is added once,
 directly into its root, and no partial sum has to move twice. Entries at or
 above A belong to earlier stripes and are not read by the fold or the solve.
 Each label takes two reads and one write, about 270 cycles for 128 labels.
-Consecutive labels with the same root write and read the same entry, and the
-fold uses the same bypass as pass one for them. The label's own word is
+Consecutive labels with the same root write and read the same entry. A label
+issued two cycles after another with the same root takes that label's sum
+instead of the root's word, and one that would issue three cycles after it
+waits a cycle. The label's own word is
 registered as it leaves the macro, and its sum is formed in the write cycle,
 so the macro's access time and the 37-bit adder fall in different cycles.
 
@@ -857,10 +859,11 @@ scan flop and about 0.08 um² for the average other cell (a NAND2x1 is
 0.087 um²). The 7,300 flops then take about 2,700 um² and the other 42,700
 cells about 3,400 um². With 3,933 um² of macros, that is about 10,000 um², or
 18,600 um² at 54%. We started from a die of 200 × 100 um. At RTL freeze the
-outline was sized from the first routed layout (run 03), whose standard cells,
-taps and macros took 11,309 um². At 54% and about 2:1 that gives a core of
-205.20 × 101.52 um inside a 2.16 um margin, and a die of 209.52 × 105.84 um
-(22,176 um²). Both die sides are multiples of 1.08 um, four rows and twenty
+outline was sized from run 06, the first layout of the frozen RTL, whose
+standard cells, taps and macros took 11,687 um² after global routing
+(detailed routing adds no cells). At 54% and about 2:1 that gives a core of
+208.44 × 103.68 um inside a 2.16 um margin, and a die of 212.76 × 108.00 um
+(22,978 um²). Both die sides are multiples of 1.08 um, four rows and twenty
 sites.
 
 All seven macros stand against the north edge in data-flow order from west to

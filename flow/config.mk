@@ -35,10 +35,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core sized for 54% utilization of the routed cells, taps and macros of run 03 (11,309 um2), about 2:1.
+# Core sized for 54% utilization of the cells, taps and macros of run 06 at the frozen RTL (11,687 um2), about 2:1.
 # Both sides are multiples of 1.08 um, four rows and twenty sites.
-export DIE_AREA            = 0 0 209.52 105.84
-export CORE_AREA           = 2.16 2.16 207.36 103.68
+export DIE_AREA            = 0 0 212.76 108.00
+export CORE_AREA           = 2.16 2.16 210.60 105.84
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -1,3 +1,48 @@
+# STRAY CLOCK SINKS
+# The tree builder can leave a register on a net that feeds leaf buffers. Run 05 had one such flop 40 um from its driver, at 64 ps of clock slew at typical. Each one is moved to the nearest leaf buffer on the same net, one level down like its neighbours.
+set block [ord::get_db_block]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set strays {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]} {
+      lappend leaves $inst
+    } elseif {[regexp {^(SDF|DLL)} $master]} {
+      lappend strays $iterm
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  foreach iterm $strays {
+    set sink [[$iterm getInst] getBBox]
+    set nearest ""
+    set nearest_distance 1e12
+    foreach leaf $leaves {
+      set box [$leaf getBBox]
+      set distance [expr {abs([$box xMin] + [$box xMax] - [$sink xMin] - [$sink xMax]) + abs([$box yMin] + [$box yMax] - [$sink yMin] - [$sink yMax])}]
+      if {$distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved
+    utl::info FLW 762 "clock tree: [[$iterm getInst] getName] moved from [$net getName] to the output of [$nearest getName]"
+  }
+}
+utl::info FLW 763 "clock tree: $moved register clock pins moved to leaf nets"
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree exists, so every port delay is referred to the mean clock arrival at the registers.
 set ::clock_tree_built 1
@@ -5,7 +50,6 @@ source $::env(DRU_SDC_FILE)
 
 # CLOCK PIN BUFFERS
 # A BUFx2 at the clock pin drives the wire to the roots of the tree with about 120 ps of slew at typical. A buffer beside each clock pin takes that wire.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach port {clk axil_clk} {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
