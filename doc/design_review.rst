@@ -132,8 +132,11 @@ and RESTART, the early reset of the port readies, the resized outline and the
 TLAST_ERR clear. The operand and quotient widths of all 24 products and the
 three dividers, the macro fit of the outline and the clear were recomputed and
 held. Six faults were shown, and a seventh came from the first layout. Rows
-18 to 20 came from the sign-off run of the first layout (run 03) and the
-placement of run 04, and their fixes were reviewed the same way.
+18 to 21 came from the sign-off runs of runs 03 and 05 and the placement of
+run 04. The fixes of rows 18 and 19 were reviewed the same way, cycle by
+cycle, with a unit testbench of the segment table under random labels,
+bubbles, allocations, resets and clock stops, and a bounded equivalence check
+of the old and new fold.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +212,7 @@ placement of run 04, and their fixes were reviewed the same way.
        formed in the write cycle from two registers, with the same cycle
        counts.
      - Testbench (bit-exact fold and solve results) and the sign-off slack
-       check of run 05
+       check of run 05, in which no segment-table path failed
    * - 19
      - The moment accumulation has the same structure, a macro word through
        the bypass select into a 35-bit adder, and missed setup by 57 ps at
@@ -219,8 +222,9 @@ placement of run 04, and their fixes were reviewed the same way.
        word is registered beside the add stage's operands. A third bypass
        word covers the write that is now also in flight. The stripe period
        is unchanged.
-     - Testbench (bit-exact moments through the workload and stripe runs),
-       mutants, and the sign-off slack check of run 05
+     - Testbench (bit-exact moments through the workload and stripe runs,
+       which take the third bypass word 381 times and fail in 9 of 11 runs
+       without it), mutants, and the sign-off slack check of run 05
    * - 20
      - With M8 and M9 straps at a 10.8 um pitch the VSS drop reached 3.09% at
        the west-end macros, which lie west of the first VSS bump column (x =
@@ -229,3 +233,13 @@ placement of run 04, and their fixes were reviewed the same way.
      - M8 and M9 carry no signals, so their straps are set at a 5.4 um pitch,
        the densest that keeps the kit's 1 um wide-metal spacing.
      - Sign-off ir check of run 05, with the drop map in its run record
+   * - 21
+     - The clk registers sit behind clock gates and the tree builder delays
+       the ungated branch to match, while axil_clk has no gate. axil_clk
+       then reached its registers 226 ps before clk at SS, and hold repair
+       between the two clocks stopped at -150 ps (run 05).
+     - high
+     - After the tree, buffers behind the axil_clk pin buffer bring its mean
+       register arrival within half a stage of clk's. The integration notes
+       give both insertion delays.
+     - Hold repair of run 06 and the sign-off slack check of run 07

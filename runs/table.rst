@@ -44,3 +44,21 @@ reached.
      - 0
      - 0
      - 11,309 (56.8%)
+   * - 04 (new outline, fold fix)
+     - 727252c
+     - clock tree (stopped)
+     - -79.7 (flow, after the tree)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 05 (frozen RTL)
+     - f59cf87
+     - GDS, sign-off
+     - -61.2
+     - -118
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 11,719 (56.3%)
