@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ORFS_BACK_END = $(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)"
 
-.PHONY: ci bench early synth floorplan place cts route finish signoff views layout-checks \
+.PHONY: ci bench early synth floorplan place cts route finish recover signoff signoff-recovered signoff-checks views layout-checks \
 	ci-flow check-floorplan check-scan vt-mix timing-place clock-tree timing-final elapsed clean
 
 # CONTINUOUS INTEGRATION
@@ -53,11 +53,31 @@ route: cts
 finish: route
 	$(ORFS_BACK_END) finish
 
+# VT RECOVERY
+# The routed database is copied to its own variant with cells moved back to RVT where setup allows, then reported and streamed again. The wires stay as they are, because the Vt twins share their footprints.
+RECOVERED := $(WORK_HOME)/results/asap7/dru/recovered
+
+recover: finish
+	mkdir -p $(RECOVERED)
+	PROJECT_DIR=$(CURDIR) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(RECOVERED)/6_1_fill.odb \
+		$(RUN_OPENROAD) -threads $(NUM_CORES) flow/vt_recover.tcl
+	cp $(RESULTS)/6_final.sdc $(RECOVERED)/6_1_fill.sdc
+	cp $(RESULTS)/scan_chains.txt $(RECOVERED)/scan_chains.txt
+	$(ORFS_BACK_END) FLOW_VARIANT=recovered do-6_report do-gds
+
 # SIGN-OFF
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed. signoff-recovered judges the recovered database the same way.
 signoff: finish
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-recovered: recover
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=recovered SIGNOFF_OUT=build/signoff/dru-recovered
+
+SIGNOFF_OUT ?= build/signoff/dru
+
+signoff-checks:
 	@failed=""; \
-	signoff run signoff/dru.toml $(SIGNOFF_ARGS) --out build/signoff/dru -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run signoff/dru.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory layout-checks FLOW_VARIANT=$(FLOW_VARIANT) || failed="$$failed layout-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all checks passed"

@@ -3,10 +3,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
+# The recovered database is judged with -D variant=recovered. Synthesis is shared.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/results/asap7/dru/base/1_2_yosys.v"
-odb = "build/results/asap7/dru/base/6_final.odb"
-gds = "build/results/asap7/dru/base/6_final.gds"
+odb = "build/results/asap7/dru/$variant/6_final.odb"
+gds = "build/results/asap7/dru/$variant/6_final.gds"
 
 # MODES
 [[mode]]
