@@ -62,3 +62,12 @@ reached.
      - 0
      - 0
      - 11,719 (56.3%)
+   * - 06 (axil_clk balanced)
+     - d7f8790
+     - GDS, sign-off
+     - +23.1
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 11,680 (56.1%)
