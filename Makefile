@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ORFS_BACK_END = $(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)"
 
-.PHONY: ci bench early synth floorplan place cts route finish recover signoff signoff-recovered signoff-checks views layout-checks \
+.PHONY: ci bench early synth floorplan place cts route finish recover signoff signoff-base signoff-checks views layout-checks \
 	ci-flow check-floorplan check-scan vt-mix timing-place clock-tree timing-final elapsed clean
 
 # CONTINUOUS INTEGRATION
@@ -53,11 +53,14 @@ route: cts
 finish: route
 	$(ORFS_BACK_END) finish
 
-# VT RECOVERY
-# The routed database is copied to its own variant with cells moved back to RVT where setup allows, then reported and streamed again. The wires stay as they are, because the Vt twins share their footprints.
+# VT ECO AND RECOVERY
+# The routed database is copied to its own variant, where cells move between Vt twins only: back to RVT where setup allows, and faster where slew or hold needs it. The twins share their footprints, so the wires stay as they are. The variant is then reported and streamed again, and it is the database that is signed off and handed over.
 RECOVERED := $(WORK_HOME)/results/asap7/dru/recovered
 
 recover: finish
+	$(MAKE) --no-print-directory $(RECOVERED)/6_final.gds
+
+$(RECOVERED)/6_final.gds: $(RESULTS)/6_final.odb flow/vt_recover.tcl
 	mkdir -p $(RECOVERED)
 	PROJECT_DIR=$(CURDIR) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(RECOVERED)/6_1_fill.odb \
 		$(RUN_OPENROAD) -threads $(NUM_CORES) flow/vt_recover.tcl
@@ -66,12 +69,12 @@ recover: finish
 	$(ORFS_BACK_END) FLOW_VARIANT=recovered do-6_report do-gds
 
 # SIGN-OFF
-# Every check runs, and the target fails at the end if any of them failed. signoff-recovered judges the recovered database the same way.
-signoff: finish
-	$(MAKE) --no-print-directory signoff-checks
+# Every check runs on the recovered database, and the target fails at the end if any of them failed. signoff-base judges the routed database ahead of the Vt stage.
+signoff: recover
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=recovered
 
-signoff-recovered: recover
-	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=recovered SIGNOFF_OUT=build/signoff/dru-recovered
+signoff-base: finish
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=base SIGNOFF_OUT=build/signoff/dru-base
 
 SIGNOFF_OUT ?= build/signoff/dru
 
@@ -105,15 +108,15 @@ power-sources:
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own, so the fast view keeps the fast clock-to-output times.
-views: finish
+views: recover
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dru.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/dru.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/dru.spef
+	cp $(RECOVERED)/6_final.gds $(VIEWS)/dru.gds
+	cp $(RECOVERED)/6_final.v $(VIEWS)/dru.v
+	cp $(RECOVERED)/6_final.spef $(VIEWS)/dru.spef
 	cp constraints/dru_func.sdc constraints/dru_shift.sdc $(VIEWS)/
-	VIEW=lef ODB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/dru.lef $(RUN_OPENROAD) scripts/views.tcl
+	VIEW=lef ODB=$(RECOVERED)/6_final.odb OUT=$(VIEWS)/dru.lef $(RUN_OPENROAD) scripts/views.tcl
 	for corner in slow fast; do \
-		VIEW=lib CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(VIEWS)/dru_$$corner.lib \
+		VIEW=lib CORNER=$$corner ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef OUT=$(VIEWS)/dru_$$corner.lib \
 			$(RUN_OPENROAD) scripts/views.tcl || exit 1; \
 	done
 

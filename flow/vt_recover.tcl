@@ -11,20 +11,53 @@ read_sdc $::env(PROJECT_DIR)/constraints/dru_func.sdc
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 
-# CANDIDATES
-# Every LVT and SLVT cell with an RVT twin of the same footprint, clock tree and fill excepted.
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Every swap keeps the footprint, so the routing stays as it is.
+proc vt_twin {inst vt} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+}
+
+proc violations {} {
+  return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+proc slew_violators {} {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc driver_of {pin_name} {
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return NULL
+  }
+  return [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+}
+
+lassign [violations] setup_before hold_before
+utl::info FLW 771 "Vt stage: $setup_before setup and $hold_before hold endpoints miss, [llength [slew_violators]] pins over the slew limit"
+
+# RECOVERY
+# Every LVT and SLVT logic cell with an RVT twin is a candidate, the ones with the most setup slack at SS first. A swap stays when the worst path through the cell keeps the setup margin. Hold only gains from a slower cell.
 set candidates {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt]} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(L|SL)$} $name] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
     continue
   }
-  if {[regexp {^(FILLER|DECAP|TAPCELL)} $base] || [$inst isFixed]} {
-    continue
-  }
-  set twin [$db findMaster ${base}_ASAP7_75t_R]
+  set twin [vt_twin $inst R]
   if {$twin eq "NULL"} {
     continue
   }
@@ -35,10 +68,8 @@ foreach inst [$block getInsts] {
   lappend candidates [list $inst $twin $outputs [get_property $outputs slack_max]]
 }
 
-# SWAPS
-# The cells with the most setup slack at SS go first. A swap stays when the worst path through the cell keeps the setup margin, since hold only gains from a slower cell.
 set setup_margin 20.0
-set swapped 0
+set recovered 0
 set kept 0
 foreach candidate [lsort -real -decreasing -index 3 $candidates] {
   lassign $candidate inst twin output slack
@@ -51,9 +82,55 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
     $inst swapMaster $original
     incr kept
   } else {
-    incr swapped
+    incr recovered
   }
 }
-utl::info FLW 770 "Vt recovery: [llength $candidates] LVT and SLVT cells, $swapped moved to RVT, $kept kept"
+utl::info FLW 772 "Vt recovery: [llength $candidates] LVT and SLVT cells, $recovered moved to RVT, $kept kept"
+
+# SLEW
+# The driver of a net over the slew limit at any corner moves to its SLVT twin, which drives harder.
+set sped_up 0
+foreach pin_name [slew_violators] {
+  set driver [driver_of $pin_name]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set twin [vt_twin $driver SL]
+  if {$twin ne "NULL" && $twin ne [$driver getMaster]} {
+    $driver swapMaster $twin
+    incr sped_up
+    utl::info FLW 773 "slew: [$driver getName] to [$twin getName]"
+  }
+}
+
+# HOLD
+# A hold miss is closed by clocking its capture register earlier: the leaf buffer that drives its clock pin moves to LVT. The swap stays only when no other endpoint starts to miss.
+set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+set leaves_swapped 0
+foreach path_end $hold_paths {
+  set endpoint [get_property $path_end endpoint]
+  set register [get_cells -of_objects $endpoint]
+  set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
+  if {[llength $clock_pin] != 1} {
+    continue
+  }
+  set leaf [driver_of [get_full_name $clock_pin]]
+  if {$leaf eq "NULL" || ![string match BUF*_R [[$leaf getMaster] getName]]} {
+    continue
+  }
+  lassign [violations] setup_count hold_count
+  set original [$leaf getMaster]
+  $leaf swapMaster [vt_twin $leaf L]
+  lassign [violations] new_setup new_hold
+  if {$new_setup > $setup_count || $new_hold >= $hold_count} {
+    $leaf swapMaster $original
+  } else {
+    incr leaves_swapped
+    utl::info FLW 774 "hold: clock leaf [$leaf getName] to LVT for [get_full_name $endpoint]"
+  }
+}
+
+lassign [violations] setup_after hold_after
+utl::info FLW 775 "Vt stage: $sped_up drivers to SLVT, $leaves_swapped clock leaves to LVT; $setup_after setup and $hold_after hold endpoints miss, [llength [slew_violators]] pins over the slew limit"
 
 write_db $::env(OUT)

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
-# The recovered database is judged with -D variant=recovered. Synthesis is shared.
+# The Vt stage's copy of the routed database is the one signed off. -D variant=base judges the routed database ahead of it.
 [vars]
-variant = "base"
+variant = "recovered"
 
 [files]
 synth = "build/results/asap7/dru/base/1_2_yosys.v"
