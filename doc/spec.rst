@@ -989,7 +989,15 @@ Clock tree and scan
 -------------------
 
 The clk tree starts at the west pin, and the macro clock pins hang on the
-register tree rather than on a tree of their own.
+register tree rather than on a tree of their own. Each macro's clock gate is
+an ICGx8DC, since a macro clock pin loads about 25 fF. A BUFx12f beside each
+clock pin drives the wire to the roots of the tree. The tree builder delays
+clk's ungated branch to match the gated ones, and axil_clk has no gate, so
+after the tree a chain of BUFx16f behind the axil_clk pin buffer brings its
+mean register arrival within half a stage of clk's at SS. Without it, every
+path from axil_clk to clk needed about 200 ps of hold delay (run 05). A
+register that the tree builder leaves on a net feeding leaf buffers is moved
+to the nearest leaf.
 
 Scan uses eight chains of about 1,000 flops, balanced within one flop and
 stitched in placement order, with scan_in and scan_out on the west edge. A
@@ -1002,10 +1010,21 @@ Vt plan
 -------
 
 Synthesis and repair use RVT first. Flops and clock buffers are RVT, and LVT
-and SLVT are allowed where timing needs them. A recovery stage on the routed
-database moves cells back toward RVT wherever setup at SS and hold at FF still
-hold, then times both corners again. Each run from the first placement
-reports the shares of SLVT and RVT among standard cells, with fill, tap and
+and SLVT are allowed where timing needs them. A Vt stage on a copy of the
+routed database then moves cells only between Vt twins, which share their
+footprints, so the routing stays as it is:
+
+- every LVT and SLVT logic cell moves to RVT, the ones with the most setup
+  slack at SS first, as long as the worst path through it keeps 20 ps of
+  setup slack,
+- the driver of a net over the slew limit at any corner moves to SLVT,
+- a hold miss is closed by moving the leaf buffer that clocks its capture
+  register to LVT, kept only when no other endpoint starts to miss.
+
+The copy is extracted, streamed and signed off, and it is the database that
+is handed over.
+
+Each run from the first placement reports the shares of SLVT and RVT among standard cells, with fill, tap and
 decap cells left out. On the recovered database, SLVT must be at most 35% of
 cells and RVT at least 30%. The SLVT cap comes from the product's standby
 budget.
@@ -1017,6 +1036,6 @@ RTL freeze
 The RTL was frozen at commit a737f6a. The first routed layout (run 03) and the
 placement of run 04 called for the last two changes, which register the
 segment-table read word ahead of the fold adder (b311cb8) and ahead of the
-moment adder (a737f6a). The outline above was sized at the same point. A later RTL change needs
-a reason from a report, a review or a failing test, given in its commit
-message.
+moment adder (a737f6a). The outline above was sized from the first layout of
+the frozen RTL (run 06). A later RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
