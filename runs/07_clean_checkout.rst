@@ -101,8 +101,11 @@ stated macro power of 3, 5 and 4 mW is added on top by the check)::
 The project's own checks on this database: floorplan (40 of 40), scan chains
 (8 chains of 925 or 926 flops, one lockup latch), Vt mix, clock tree at SS,
 FF and typical (worst register pin 42.5 ps at typical), timing per mode and
-corner (the same hold miss at FF in both modes), and the four-state reset
-simulation on the RTL and the routed netlist all passed.
+corner, the four-state reset simulation on the RTL and the routed netlist,
+and the scan shift simulation through all eight chains of the routed netlist
+passed, except the timing check at FF in both modes, which shows the same
+hold miss (-0.2 ps). ``make signoff`` therefore ended with
+``failed: signoff layout-checks``.
 
 Both misses are closed on the same database by the Vt stage that followed
 (run 08).

@@ -71,3 +71,12 @@ reached.
      - 0
      - 0
      - 11,680 (56.1%)
+   * - 07 (clean checkout)
+     - 905fbca
+     - GDS, sign-off
+     - +21.0
+     - 0
+     - -0.2 (FF)
+     - 0
+     - 0
+     - 11,698 (54.1%)

@@ -9,40 +9,44 @@ three AXI4-Stream ports and an AXI4-Lite register interface.
 
 ![Routed layout, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey; fill dark](doc/images/routed.png)
 
-The picture is the routed layout of run 03. **The block is not signed off.**
-The first full sign-off run (run 03, on a layout one RTL commit behind the
-current one) passed 22 checks and failed setup at SS by 27.6 ps and VSS drop
-by 0.09 points; every open item stands in signoff/pending with its figure.
+The picture is the routed layout of run 07 after the Vt stage. **The block is
+not signed off.** `make signoff` from a clean checkout (run 07) reached GDS
+and a sign-off verdict: the routed database passed 26 checks and missed two
+by a hair (hold at FF by 0.2 ps on one path, slew at FF by 4 ps on one net).
+The Vt stage closes both on a copy of that database without touching the
+routing, and that copy is the one that `make signoff` now judges (run 08).
+Open items stand in signoff/pending, which is empty when nothing is open.
 
 ## Targets and results
 
+Routed database of run 07 unless noted. Figures that involve the SRAM macros
+rest on their typical-only Liberty and are estimates.
+
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | RTL testbench, `+test=workload`, commit b6a92a5 |
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | −27.6 ps, 10 endpoints (func); shift +244.7 ps | sign-off, run 03 |
-| Hold at FF and SS | slack ≥ 0 | +11.5 ps (FF), +12.7 ps (SS) | sign-off, run 03 |
-| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 19 ps | sign-off, run 03 |
-| Placed standard cells | about 50,000 | 52,776 (taps, fill and decap excluded) | sign-off, run 03 |
-| Utilization | 54% at RTL freeze | 54.0% at placement, 56.8% routed; core 201.96 × 99.36 um, die 206.28 × 103.68 um (21,387 um²) | sign-off, run 03 |
-| Clock skew and insertion, clk at SS | (own measurement) | 52 ps skew, 427 ps mean insertion; axil_clk 212 ps | sign-off and own script, run 03 |
-| SLVT share | at most 35% | 6.7% (before Vt recovery) | own script, run 03 |
-| RVT share | at least 30% | 88.3% | own script, run 03 |
-| Static IR drop | at most 3% a rail | VDD within 3%, VSS 3.09% | sign-off, run 03 |
-| Power on the workload | (recorded) | 43.0 mW, of which macros 35.7 mW (estimate, typical-only macro model) | sign-off, run 03 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 03 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, ir, and gatesim and rtl (stale layout) | run 03 |
+| Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | testbench `+test=workload`, frozen RTL a737f6a |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +21.0 ps (func), +244.8 ps (shift) | sign-off, run 07 |
+| Hold at FF and SS | slack ≥ 0 | −0.2 ps (FF, one path), +18.3 ps (SS) | sign-off, run 07 |
+| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 07 |
+| Placed standard cells | about 50,000 | 54,214 (taps, fill and decap excluded) | sign-off, run 07 |
+| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 07 |
+| Clock skew and insertion at SS | (own measurement) | clk 66 ps skew, 407 ps mean insertion; axil_clk 434 ps | sign-off and own script, run 07 |
+| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 07 |
+| SLVT share | at most 35% | 6.9% routed | own script, run 07 |
+| RVT share | at least 30% | 88.3% routed | own script, run 07 |
+| Static IR drop | at most 3% a rail | 1.67% worst rail | sign-off, run 07 |
+| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 07 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed database: hold at FF −0.2 ps, slew at FF 324 ps against 320 | run 07 |
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
-Figures that involve the SRAM macros rest on their typical-only Liberty and are
-estimates. The project's own clock-tree check fails on slew at typical (77.7
-ps at a macro clock pin against 60 ps) and is listed in signoff/pending.
 
 ## RTL freeze
 
-The RTL is frozen at commit a737f6a, after the registered segment-table read words
-of the fold (b311cb8) and of the moment accumulation (a737f6a). Coverage runs in CI
-from then on. A later RTL change needs a reason
-from a report, a review or a failing test, given in its commit message.
+The RTL is frozen at commit a737f6a, after the registered segment-table read
+words of the fold (b311cb8) and of the moment accumulation (a737f6a). Coverage
+runs in CI from then on. A later RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
 
 ## Known weaknesses
 
@@ -52,10 +56,17 @@ from a report, a review or a failing test, given in its commit message.
   flops that nothing reads outside a valid beat; and the solver's busy term
   stuck at 0, which feeds only a gate enable that the solve phase already
   holds high.
-- The segment-table read-add-write misses setup at SS by 27.6 ps (run 03).
-- VSS drop reads 3.09% at the west end, 35 um from the nearest VSS bump.
-- Clock slew at typical reaches 77.7 ps at a macro clock pin.
-- The layout of run 03 is one RTL commit behind, so gatesim and rtl fail on it.
+- Synthesis maps the adders after the segment-table macros as if the macro
+  output arrived at time 0. The RTL now registers the macro words first, but
+  any new path from a macro output into logic is sized optimistically.
+- The clock tree holds 10 balance buffers on axil_clk and six delay buffers on
+  clk's ungated branch, about 400 ps of insertion at SS. The balance is set at
+  SS, so at FF axil_clk reaches its registers about 20 ps after clk.
+- The fold's stall for a same-root label three cycles later is taken once in
+  the whole testbench (`+test=narrow`).
+- The flow's own IR report at the final stage (5.7%) feeds the grid from
+  other points than the bump plan, and is not used; sign-off's ir check with
+  the bump plan is.
 
 ## Layout of the repository
 
@@ -89,11 +100,14 @@ lock,design,bench,coverage,mutants`, the flow through global placement with the
 floorplan, Vt-mix and placement timing checks, and `signoff run --early` on the
 placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about 65
-minutes of flow on 8 cores), then runs `signoff run signoff/dru.toml` and the
-project's own checks (floorplan, scan chains, Vt mix, clock tree, timing per
+`make signoff` rebuilds every stage from a clean checkout to GDS (about 75
+minutes of flow on 8 cores), runs the Vt stage (`make recover`, about 20
+minutes), then runs `signoff run signoff/dru.toml` on the recovered database
+and the project's own checks (floorplan, scan chains, Vt mix, clock tree, timing per
 mode and corner, four-state reset simulation, scan shift simulation), and fails
-at the end if any failed. `make views` writes the hand-off views (GDS, LEF, SS
+at the end if any failed. `make signoff-base` judges the routed database
+ahead of the Vt stage. `make signoff SIGNOFF_ARGS=--record` renews
+runs/signoff.csv. `make views` writes the hand-off views (GDS, LEF, SS
 and FF Liberty, netlist, SPEF, SDC) to build/views/. Stage targets: `make
 synth`, `floorplan`, `place`, `cts`, `route`, `finish`. Build results go under
 build/, which may be a link to a cache folder.
