@@ -80,3 +80,12 @@ reached.
      - 0
      - 0
      - 11,698 (54.1%)
+   * - 08 (Vt stage on run 07)
+     - 6abea69
+     - sign-off, SIGNOFF PASS
+     - +20.0
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 11,698 (54.1%)

@@ -9,35 +9,37 @@ three AXI4-Stream ports and an AXI4-Lite register interface.
 
 ![Routed layout, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey; fill dark](doc/images/routed.png)
 
-The picture is the routed layout of run 07 after the Vt stage. **The block is
-not signed off.** `make signoff` from a clean checkout (run 07) reached GDS
-and a sign-off verdict: the routed database passed 26 checks and missed two
-by a hair (hold at FF by 0.2 ps on one path, slew at FF by 4 ps on one net).
-The Vt stage closes both on a copy of that database without touching the
-routing, and that copy is the one that `make signoff` now judges (run 08).
-Open items stand in signoff/pending, which is empty when nothing is open.
+The picture is run 07's routed layout after the Vt stage (run 08).
+`make signoff` from a clean checkout (run 07) built the block to GDS, where
+the routed database passed 26 sign-off checks and missed two by a hair (hold
+at FF by 0.2 ps on one path, slew at FF by 4 ps on one net). The Vt stage
+closes both on a copy of that database without touching the routing, and on
+that copy `signoff run signoff/dru.toml` gives **SIGNOFF PASS** (run 08).
+The project's own checks on it are listed with run 08 in runs/. The flow
+from a clean checkout through the Vt stage has been run in two steps (runs 07
+and 08 in one build folder), not yet in one `make signoff`.
 
 ## Targets and results
 
-Routed database of run 07 unless noted. Figures that involve the SRAM macros
-rest on their typical-only Liberty and are estimates.
+Recovered database of run 08 unless noted. Figures that involve the SRAM
+macros rest on their typical-only Liberty and are estimates.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | testbench `+test=workload`, frozen RTL a737f6a |
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +21.0 ps (func), +244.8 ps (shift) | sign-off, run 07 |
-| Hold at FF and SS | slack ≥ 0 | −0.2 ps (FF, one path), +18.3 ps (SS) | sign-off, run 07 |
-| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 07 |
-| Placed standard cells | about 50,000 | 54,214 (taps, fill and decap excluded) | sign-off, run 07 |
-| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 07 |
-| Clock skew and insertion at SS | (own measurement) | clk 66 ps skew, 407 ps mean insertion; axil_clk 434 ps | sign-off and own script, run 07 |
-| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 07 |
-| SLVT share | at most 35% | 6.9% routed | own script, run 07 |
-| RVT share | at least 30% | 88.3% routed | own script, run 07 |
-| Static IR drop | at most 3% a rail | 1.67% worst rail | sign-off, run 07 |
-| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 07 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 07 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed database: hold at FF −0.2 ps, slew at FF 324 ps against 320 | run 07 |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +20.0 ps (func), +238.9 ps (shift) | sign-off, run 08 |
+| Hold at FF and SS | slack ≥ 0 | +2.5 ps (FF), +18.3 ps (SS) | sign-off, run 08 |
+| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 08 |
+| Placed standard cells | about 50,000 | 54,214 (taps, fill and decap excluded) | sign-off, run 08 |
+| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 08 |
+| Clock skew and insertion at SS | (own measurement) | clk 68 ps skew, 406 ps mean insertion; axil_clk 433 ps | sign-off, run 08 |
+| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 08 |
+| SLVT share | at most 35% | 3.5% (6.9% before the Vt stage) | own script, runs 08 and 07 |
+| RVT share | at least 30% | 96.2% (88.3% before) | own script, runs 08 and 07 |
+| Static IR drop | at most 3% a rail | 1.67% worst rail | sign-off, run 08 |
+| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 08 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | run 08 |
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
 
