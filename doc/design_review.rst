@@ -242,4 +242,6 @@ of the old and new fold.
      - After the tree, buffers behind the axil_clk pin buffer bring its mean
        register arrival within half a stage of clk's. The integration notes
        give both insertion delays.
-     - Hold repair of run 06 and the sign-off slack check of run 07
+     - Hold repair of run 06 and the sign-off slack checks of runs 06 to
+       08. Run 07 missed hold at FF by 0.2 ps on one path between the
+       clocks, which the Vt stage closed (run 08)
