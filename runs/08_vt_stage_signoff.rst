@@ -70,3 +70,22 @@ at SS, where the standby budget lies, was not measured.
 Of the 6,354 candidates, 1,290 were tried and swapped back because a path
 through them fell below 20 ps, and 782 had less than 40 ps of slack and were
 not tried. Where these cells sit in the design was not analysed.
+
+Own checks
+----------
+
+On the recovered database the floorplan (40 of 40), scan chain, Vt mix and
+per-mode timing checks and the four-state reset simulation passed; timing
+reads +20.0 ps setup at SS and +2.5 ps hold at FF in func mode, the same in
+shift mode. The clock tree check failed at every corner on one rule of its
+own::
+
+   tree cell BUFx16f_ASAP7_75t_L 1
+   1 clock tree cells are not RVT
+   clock tree check at typical: 1 failed
+
+That is the leaf buffer that the hold fix moved to LVT, against the plan's
+RVT-only clock tree. Skew (59 ps at SS) and register clock slew (41.6 ps at
+typical) passed. The row stands in signoff/pending under clock_vt. A hold
+buffer placed by a routing ECO on the routed database would close the same
+miss with an RVT tree, and is the next step.

@@ -15,9 +15,13 @@ the routed database passed 26 sign-off checks and missed two by a hair (hold
 at FF by 0.2 ps on one path, slew at FF by 4 ps on one net). The Vt stage
 closes both on a copy of that database without touching the routing, and on
 that copy `signoff run signoff/dru.toml` gives **SIGNOFF PASS** (run 08).
-The project's own checks on it are listed with run 08 in runs/. The flow
-from a clean checkout through the Vt stage has been run in two steps (runs 07
-and 08 in one build folder), not yet in one `make signoff`.
+**The block is not yet signed off as a whole**: of the project's own checks
+on that copy, the clock tree check fails, because the hold fix moved one
+axil_clk leaf buffer to LVT against the plan's RVT-only clock tree, so `make
+signoff` ends with `failed: layout-checks` (signoff/pending, row clock_vt). A
+hold buffer placed by a routing ECO is the planned fix. The flow from a clean
+checkout through the Vt stage has been run in two steps (runs 07 and 08 in
+one build folder), not yet in one `make signoff`.
 
 ## Targets and results
 
@@ -39,7 +43,7 @@ macros rest on their typical-only Liberty and are estimates.
 | Static IR drop | at most 3% a rail | 1.67% worst rail | sign-off, run 08 |
 | Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 08 |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | run 08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks); own clock tree check fails on one LVT clock leaf | run 08 |
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
 
