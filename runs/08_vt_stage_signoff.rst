@@ -75,7 +75,8 @@ Own checks
 ----------
 
 On the recovered database the floorplan (40 of 40), scan chain, Vt mix and
-per-mode timing checks and the four-state reset simulation passed; timing
+per-mode timing checks, the four-state reset simulation and the scan shift
+simulation through all eight chains passed; timing
 reads +20.0 ps setup at SS and +2.5 ps hold at FF in func mode, the same in
 shift mode. The clock tree check failed at every corner on one rule of its
 own::
@@ -89,3 +90,8 @@ RVT-only clock tree. Skew (59 ps at SS) and register clock slew (41.6 ps at
 typical) passed. The row stands in signoff/pending under clock_vt. A hold
 buffer placed by a routing ECO on the routed database would close the same
 miss with an RVT tree, and is the next step.
+
+``make signoff`` ended with::
+
+   layout checks failed: clock-tree-slow clock-tree-fast clock-tree-typical
+   make signoff: failed: layout-checks
