@@ -53,17 +53,19 @@ route: cts
 finish: route
 	$(ORFS_BACK_END) finish
 
-# VT ECO AND RECOVERY
-# The routed database is copied to its own variant, where cells move between Vt twins only: back to RVT where setup allows, and faster where slew or hold needs it. The twins share their footprints, so the wires stay as they are. The variant is then reported and streamed again, and it is the database that is signed off and handed over.
+# VT RECOVERY AND HOLD ECO
+# The routed database is copied to its own variant. Cells first move between Vt twins only, back to RVT where setup allows and faster where slew needs it, and the twins share their footprints, so the wires stay as they are. A routing ECO then puts RVT buffers in front of any data pin that still misses hold, so the clock tree keeps its cells. The variant is reported and streamed again, and it is the database that is signed off and handed over.
 RECOVERED := $(WORK_HOME)/results/asap7/dru/recovered
 
 recover: finish
 	$(MAKE) --no-print-directory $(RECOVERED)/6_final.gds
 
-$(RECOVERED)/6_final.gds: $(RESULTS)/6_final.odb flow/vt_recover.tcl
+$(RECOVERED)/6_final.gds: $(RESULTS)/6_final.odb flow/vt_recover.tcl flow/hold_eco.tcl
 	mkdir -p $(RECOVERED)
-	PROJECT_DIR=$(CURDIR) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(RECOVERED)/6_1_fill.odb \
+	PROJECT_DIR=$(CURDIR) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(RECOVERED)/6_0_vt.odb \
 		$(RUN_OPENROAD) -threads $(NUM_CORES) flow/vt_recover.tcl
+	PROJECT_DIR=$(CURDIR) ODB=$(RECOVERED)/6_0_vt.odb SPEF=$(RESULTS)/6_final.spef OUT=$(RECOVERED)/6_1_fill.odb \
+		$(RUN_OPENROAD) -threads $(NUM_CORES) flow/hold_eco.tcl
 	cp $(RESULTS)/6_final.sdc $(RECOVERED)/6_1_fill.sdc
 	cp $(RESULTS)/scan_chains.txt $(RECOVERED)/scan_chains.txt
 	$(ORFS_BACK_END) FLOW_VARIANT=recovered do-6_report do-gds
@@ -114,6 +116,7 @@ views: recover
 	cp $(RECOVERED)/6_final.v $(VIEWS)/dru.v
 	cp $(RECOVERED)/6_final.spef $(VIEWS)/dru.spef
 	cp constraints/dru_func.sdc constraints/dru_shift.sdc $(VIEWS)/
+	$(RUN_OPENROAD) -python scripts/vt_mix.py $(RECOVERED)/6_final.odb > $(VIEWS)/dru_vt_mix.rpt
 	VIEW=lef ODB=$(RECOVERED)/6_final.odb OUT=$(VIEWS)/dru.lef $(RUN_OPENROAD) scripts/views.tcl
 	for corner in slow fast; do \
 		VIEW=lib CORNER=$$corner ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef OUT=$(VIEWS)/dru_$$corner.lib \

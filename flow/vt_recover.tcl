@@ -103,34 +103,7 @@ foreach pin_name [slew_violators] {
   }
 }
 
-# HOLD
-# A hold miss is closed by clocking its capture register earlier: the leaf buffer that drives its clock pin moves to LVT. The swap stays only when no other endpoint starts to miss.
-set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
-set leaves_swapped 0
-foreach path_end $hold_paths {
-  set endpoint [get_property $path_end endpoint]
-  set register [get_cells -of_objects $endpoint]
-  set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
-  if {[llength $clock_pin] != 1} {
-    continue
-  }
-  set leaf [driver_of [get_full_name $clock_pin]]
-  if {$leaf eq "NULL" || ![string match BUF*_R [[$leaf getMaster] getName]]} {
-    continue
-  }
-  lassign [violations] setup_count hold_count
-  set original [$leaf getMaster]
-  $leaf swapMaster [vt_twin $leaf L]
-  lassign [violations] new_setup new_hold
-  if {$new_setup > $setup_count || $new_hold >= $hold_count} {
-    $leaf swapMaster $original
-  } else {
-    incr leaves_swapped
-    utl::info FLW 774 "hold: clock leaf [$leaf getName] to LVT for [get_full_name $endpoint]"
-  }
-}
-
 lassign [violations] setup_after hold_after
-utl::info FLW 775 "Vt stage: $sped_up drivers to SLVT, $leaves_swapped clock leaves to LVT; $setup_after setup and $hold_after hold endpoints miss, [llength [slew_violators]] pins over the slew limit"
+utl::info FLW 775 "Vt stage: $sped_up drivers to SLVT; $setup_after setup and $hold_after hold endpoints miss, [llength [slew_violators]] pins over the slew limit"
 
 write_db $::env(OUT)

@@ -1,0 +1,111 @@
+set corner_names {slow fast}
+source $::env(PROJECT_DIR)/scripts/corners.tcl
+
+# The SPEF is read again after the SDC, because a load set after the parasitics is timed wrongly until then.
+read_db $::env(ODB)
+source $::env(PROJECT_DIR)/flow/layer_rc.tcl
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/dru_func.sdc
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Path objects do not survive a netlist edit, so only the endpoint names are kept.
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend misses [get_full_name [get_property $path_end endpoint]]
+}
+utl::info FLW 781 "hold ECO: [llength $misses] endpoints miss hold, [sta::endpoint_violation_count max] miss setup"
+if {![llength $misses]} {
+  write_db $::env(OUT)
+  exit
+}
+
+# ROUTING SETTINGS
+# As in the flow's global route and detailed route stages.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+remove_fillers
+global_route -start_incremental
+
+# HOLD BUFFERS
+# Each endpoint that misses hold gets RVT buffers in front of its data pin, one at a time, until it meets hold. The clock tree stays as it is, so skew and insertion delay do not change.
+set hold_buffer BUFx2_ASAP7_75t_R
+set inserted {}
+set touched_nets {}
+foreach endpoint_name $misses {
+  set endpoint [get_pins $endpoint_name]
+  set count 0
+  while {[get_property $endpoint slack_min] < 0 && $count < 4} {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net [get_nets -of_objects $endpoint]
+    lappend touched_nets [sta::sta_to_db_net $net]
+    set name hold_eco_[llength $inserted]
+    insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $endpoint \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    set new_net [get_nets -of_objects $endpoint]
+    set buffer [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+    lappend inserted [[sta::sta_to_db_inst $buffer] getName]
+    lappend touched_nets [sta::sta_to_db_net $new_net]
+    incr count
+  }
+  utl::info FLW 782 "hold ECO: $count buffers at $endpoint_name, hold slack [format %.1f [get_property $endpoint slack_min]] ps, setup slack [format %.1f [get_property $endpoint slack_max]] ps"
+}
+
+# LEGALIZATION
+# Only the new buffers may move. Every other cell is locked for the placer and released after it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $inserted [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# The wires of every touched net are removed, so the router connects the moved and new pins from scratch.
+foreach net [lsort -unique $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
+
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+if {![design_is_routed]} {
+  utl::error FLW 783 "hold ECO: the design has unrouted nets"
+}
+
+# FILL
+set fillers {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP).*_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+source $::env(PROJECT_DIR)/flow/global_connect.tcl
+utl::info FLW 784 "hold ECO: [llength $inserted] buffers inserted and routed ([join $inserted {, }])"
+
+write_db $::env(OUT)
