@@ -1017,12 +1017,14 @@ footprints, so the routing stays as it is:
 - every LVT and SLVT logic cell moves to RVT, the ones with the most setup
   slack at SS first, as long as the worst path through it keeps 20 ps of
   setup slack,
-- the driver of a net over the slew limit at any corner moves to SLVT,
-- a hold miss is closed by moving the leaf buffer that clocks its capture
-  register to LVT, kept only when no other endpoint starts to miss.
+- the driver of a net over the slew limit at any corner moves to SLVT.
 
-The copy is extracted, streamed and signed off, and it is the database that
-is handed over.
+A hold miss left after that is closed by a routing ECO on the same copy. An
+RVT buffer (BUFx2) goes in front of each data pin that misses, only the new
+buffers are legalized, and the router connects the touched nets again. The
+clock tree keeps its cells, so it stays RVT and its skew does not change.
+The copy is then extracted, streamed and signed off, and it is the database
+that is handed over.
 
 Each run from the first placement reports the shares of SLVT and RVT among standard cells, with fill, tap and
 decap cells left out. On the recovered database, SLVT must be at most 35% of

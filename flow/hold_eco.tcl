@@ -14,12 +14,13 @@ read_spef -corner fast $::env(SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Path objects do not survive a netlist edit, so only the endpoint names are kept.
+# The ECO aims 5 ps above zero, because the rerouted nets and sign-off's own extraction move hold by a few ps. Path objects do not survive a netlist edit, so only the endpoint names are kept.
+set hold_margin 5.0
 set misses {}
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
   lappend misses [get_full_name [get_property $path_end endpoint]]
 }
-utl::info FLW 781 "hold ECO: [llength $misses] endpoints miss hold, [sta::endpoint_violation_count max] miss setup"
+utl::info FLW 781 "hold ECO: [llength $misses] endpoints below $hold_margin ps of hold slack, [sta::endpoint_violation_count max] miss setup"
 if {![llength $misses]} {
   write_db $::env(OUT)
   exit
@@ -34,14 +35,19 @@ remove_fillers
 global_route -start_incremental
 
 # HOLD BUFFERS
-# Each endpoint that misses hold gets RVT buffers in front of its data pin, one at a time, until it meets hold. The clock tree stays as it is, so skew and insertion delay do not change.
+# Each such endpoint gets RVT buffers in front of its data pin, one at a time, until it has the margin. The clock tree stays as it is, so skew and insertion delay do not change.
 set hold_buffer BUFx2_ASAP7_75t_R
 set inserted {}
 set touched_nets {}
+# Output ports are left to the flow's repair, and a buffer is added only while the endpoint keeps 40 ps of setup slack.
 foreach endpoint_name $misses {
-  set endpoint [get_pins $endpoint_name]
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {![llength $endpoint]} {
+    utl::warn FLW 785 "hold ECO: $endpoint_name is a port and gets no buffer"
+    continue
+  }
   set count 0
-  while {[get_property $endpoint slack_min] < 0 && $count < 4} {
+  while {[get_property $endpoint slack_min] < $hold_margin && [get_property $endpoint slack_max] > 40.0 && $count < 4} {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
