@@ -117,6 +117,7 @@ views: recover
 	cp $(RECOVERED)/6_final.spef $(VIEWS)/dru.spef
 	cp constraints/dru_func.sdc constraints/dru_shift.sdc $(VIEWS)/
 	$(RUN_OPENROAD) -python scripts/vt_mix.py $(RECOVERED)/6_final.odb > $(VIEWS)/dru_vt_mix.rpt
+	ODB=$(RECOVERED)/6_final.odb $(RUN_OPENROAD) scripts/leakage.tcl >> $(VIEWS)/dru_vt_mix.rpt
 	VIEW=lef ODB=$(RECOVERED)/6_final.odb OUT=$(VIEWS)/dru.lef $(RUN_OPENROAD) scripts/views.tcl
 	for corner in slow fast; do \
 		VIEW=lib CORNER=$$corner ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef OUT=$(VIEWS)/dru_$$corner.lib \
