@@ -89,3 +89,12 @@ reached.
      - 0
      - 0
      - 11,698 (54.1%)
+   * - 09 (hold ECO on run 08, leaf back to RVT)
+     - 8939fc2
+     - sign-off, SIGNOFF PASS
+     - +19.9
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 11,698 (54.1%)
