@@ -98,3 +98,12 @@ reached.
      - 0
      - 0
      - 11,698 (54.1%)
+   * - 10 (clean checkout, make signoff)
+     - 6c56366
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +19.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 11,699 (54.1%)

@@ -9,41 +9,36 @@ three AXI4-Stream ports and an AXI4-Lite register interface.
 
 ![Routed layout, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey; fill dark](doc/images/routed.png)
 
-The picture is run 07's routed layout after the Vt stage (run 08).
-`make signoff` from a clean checkout (run 07) built the block to GDS, where
-the routed database passed 26 sign-off checks and missed two by a hair (hold
-at FF by 0.2 ps on one path, slew at FF by 4 ps on one net). The Vt stage
-closes both on a copy of that database without touching the routing, and on
-that copy `signoff run signoff/dru.toml` gives **SIGNOFF PASS** (run 08).
-**The block is not yet signed off as a whole**: of the project's own checks
-on that copy, the clock tree check fails, because the hold fix moved one
-axil_clk leaf buffer to LVT against the plan's RVT-only clock tree, so `make
-signoff` ends with `failed: layout-checks` (signoff/pending, row clock_vt). A
-hold buffer placed by a routing ECO is the planned fix. The flow from a clean
-checkout through the Vt stage has been run in two steps (runs 07 and 08 in
-one build folder), not yet in one `make signoff`.
+The picture is the recovered layout of run 10. One `make signoff` from a
+clean checkout (run 10) built the block to GDS, moved cells back to RVT where
+setup allowed, closed the last hold paths with six routed RVT buffers, and
+signed off the result: `signoff run signoff/dru.toml` gives **SIGNOFF PASS**,
+and the project's own checks (floorplan, scan chains, Vt mix, clock tree,
+timing per mode and corner, four-state reset simulation, scan shift
+simulation) all pass. signoff/pending is empty.
 
 ## Targets and results
 
-Recovered database of run 08 unless noted. Figures that involve the SRAM
+Recovered database of run 10 unless noted. Figures that involve the SRAM
 macros rest on their typical-only Liberty and are estimates.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | testbench `+test=workload`, frozen RTL a737f6a |
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +20.0 ps (func), +238.9 ps (shift) | sign-off, run 08 |
-| Hold at FF and SS | slack ≥ 0 | +2.5 ps (FF), +18.3 ps (SS) | sign-off, run 08 |
-| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 08 |
-| Placed standard cells | about 50,000 | 54,214 (taps, fill and decap excluded) | sign-off, run 08 |
-| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 08 |
-| Clock skew and insertion at SS | (own measurement) | clk 68 ps skew, 406 ps mean insertion; axil_clk 433 ps | sign-off, run 08 |
-| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 08 |
-| SLVT share | at most 35% | 3.5% (6.9% before the Vt stage) | own script, runs 08 and 07 |
-| RVT share | at least 30% | 96.2% (88.3% before) | own script, runs 08 and 07 |
-| Static IR drop | at most 3% a rail | 1.67% worst rail | sign-off, run 08 |
-| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 08 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks); own clock tree check fails on one LVT clock leaf | run 08 |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +19.9 ps (func), +238.9 ps (shift) | sign-off, run 10 |
+| Hold at FF and SS | slack ≥ 0 | +7.0 ps (FF), +18.2 ps (SS) | sign-off, run 10 |
+| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 10 |
+| Placed standard cells | about 50,000 | 54,220 (taps, fill and decap excluded) | sign-off, run 10 |
+| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 10 |
+| Clock skew and insertion at SS | (own measurement) | clk 58.5 ps skew, 406 ps mean insertion; axil_clk 65.4 ps, 433 ps | own script, run 10 |
+| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 10 |
+| SLVT share | at most 35% | 3.5% (6.9% before the Vt stage) | own script, run 10 |
+| RVT share | at least 30% | 96.2% (88.3% before) | own script, run 10 |
+| Static IR drop | at most 3% a rail | 1.67% VDD, 1.52% VSS | sign-off, run 10 |
+| Standard-cell leakage | (recorded; the SLVT cap comes from the standby budget) | 221 uW at SS, 28.8 uW at TT | own script, run 10 |
+| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 10 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), every own check passes | run 10 |
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
 
@@ -70,6 +65,13 @@ review or a failing test, given in its commit message.
   SS, so at FF axil_clk reaches its registers about 20 ps after clk.
 - The fold's stall for a same-root label three cycles later is taken once in
   the whole testbench (`+test=narrow`).
+- Hold at FF is the thinnest margin, +7.0 ps on the AXI4-Lite read-data
+  registers, which capture the clk-domain counters on axil_clk with 30 ps of
+  hold uncertainty between the clocks. The hold ECO buffers every endpoint
+  below 5 ps in its own timing, and sign-off's worst is rdata[30], which the
+  ECO left alone.
+- The hold ECO's detailed route walks the whole die however few nets changed
+  (about 20 minutes on 8 threads for six buffers, 22 GB at peak).
 - The flow's own IR report at the final stage (5.7%) feeds the grid from
   other points than the bump plan, and is not used; sign-off's ir check with
   the bump plan is.
@@ -107,13 +109,15 @@ floorplan, Vt-mix and placement timing checks, and `signoff run --early` on the
 placed database.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (about 75
-minutes of flow on 8 cores), runs the Vt stage (`make recover`, about 20
-minutes), then runs `signoff run signoff/dru.toml` on the recovered database
-and the project's own checks (floorplan, scan chains, Vt mix, clock tree, timing per
-mode and corner, four-state reset simulation, scan shift simulation), and fails
-at the end if any failed. `make signoff-base` judges the routed database
-ahead of the Vt stage. `make signoff SIGNOFF_ARGS=--record` renews
-runs/signoff.csv. `make views` writes the hand-off views (GDS, LEF, SS
-and FF Liberty, netlist, SPEF, SDC) to build/views/. Stage targets: `make
-synth`, `floorplan`, `place`, `cts`, `route`, `finish`. Build results go under
-build/, which may be a link to a cache folder.
+minutes of flow on 8 cores), runs the Vt stage and the hold ECO (`make
+recover`, about 35 minutes), then runs `signoff run signoff/dru.toml` on the
+recovered database (about 20 minutes) and the project's own checks
+(floorplan, scan chains, Vt mix, clock tree, timing per mode and corner,
+four-state reset simulation, scan shift simulation, about 45 minutes), and
+fails at the end if any failed. `make signoff-base` judges the routed
+database ahead of the Vt stage. `make signoff SIGNOFF_ARGS=--record` renews
+runs/signoff.csv. `make views` writes the hand-off views (GDS, LEF, SS and FF
+Liberty, netlist, SPEF, SDC, and a Vt-mix report with leakage by corner) to
+build/views/. Stage targets: `make synth`, `floorplan`, `place`, `cts`,
+`route`, `finish`. Build results go under build/, which may be a link to a
+cache folder.
