@@ -60,7 +60,7 @@ RECOVERED := $(WORK_HOME)/results/asap7/dru/recovered
 recover: finish
 	$(MAKE) --no-print-directory $(RECOVERED)/6_final.gds
 
-$(RECOVERED)/6_final.gds: $(RESULTS)/6_final.odb flow/vt_recover.tcl flow/hold_eco.tcl
+$(RECOVERED)/6_final.gds: $(RESULTS)/6_final.odb flow/load_routed.tcl flow/vt_recover.tcl flow/hold_eco.tcl
 	mkdir -p $(RECOVERED)
 	PROJECT_DIR=$(CURDIR) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(RECOVERED)/6_0_vt.odb \
 		$(RUN_OPENROAD) -threads $(NUM_CORES) flow/vt_recover.tcl
