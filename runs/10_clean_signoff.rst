@@ -121,3 +121,14 @@ were run by hand on the same database with scripts/leakage.tcl::
 Standard-cell leakage at SS is 7.7 times that at TT. The macro figure comes
 from the SRAMs' typical-only Liberty at every corner and is an estimate. The
 views themselves were not read back into a chip-level run.
+
+Later commits
+-------------
+
+Two flow files changed after this run without a new ``make signoff``: the
+leakage lines of the views (eebbae9), and the loader that the Vt stage and
+the hold ECO now share (6fbe795), which moved their first twelve lines into
+flow/load_routed.tcl unchanged. The loader was run on run 10's recovered
+database and read the same worst slacks as sign-off (hold +7.0 ps, setup
++19.9 ps), and the hold ECO run there found no endpoint below 5 ps and wrote
+the database unchanged. The recover stage itself was not run again.
