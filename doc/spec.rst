@@ -1019,9 +1019,11 @@ footprints, so the routing stays as it is:
   setup slack,
 - the driver of a net over the slew limit at any corner moves to SLVT.
 
-A hold miss left after that is closed by a routing ECO on the same copy. An
-RVT buffer (BUFx2) goes in front of each data pin that misses, only the new
-buffers are legalized, and the router connects the touched nets again. The
+Hold that is left below 10 ps after that is raised by a routing ECO on the
+same copy. An RVT buffer (BUFx2) goes in front of each such data pin, only the
+new buffers are legalized, and the router connects the touched nets again.
+The 10 ps leave room for the chip's flat timing, which reads hold inside a
+block a few ps worse than the block alone. The
 clock tree keeps its cells, so it stays RVT and its skew does not change.
 The copy is then extracted, streamed and signed off, and it is the database
 that is handed over.

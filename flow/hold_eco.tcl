@@ -3,8 +3,8 @@ source $::env(PROJECT_DIR)/flow/load_routed.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The ECO aims 5 ps above zero, because the rerouted nets and sign-off's own extraction move hold by a few ps. Path objects do not survive a netlist edit, so only the endpoint names are kept.
-set hold_margin 5.0
+# The ECO aims 10 ps above zero. The rerouted nets and sign-off's own extraction move hold by a few ps, and the chip's flat timing reads hold inside a block some 4 to 6 ps worse than the block alone. Path objects do not survive a netlist edit, so only the endpoint names are kept.
+set hold_margin 10.0
 set misses {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
   lappend misses [get_full_name [get_property $path_end endpoint]]
