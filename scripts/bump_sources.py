@@ -1,4 +1,3 @@
-# Writes the IR-drop feed points of the bump plan as a sign-off include file.
 import sys
 
 import odb

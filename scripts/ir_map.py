@@ -1,4 +1,3 @@
-# Prints the worst static drop in each square of a sign-off voltage file as a text map, north up.
 import argparse
 import csv
 import sys

@@ -1,4 +1,3 @@
-# Draws a database's placement as a PNG, with standard cells coloured by threshold voltage.
 import subprocess
 import sys
 import tempfile
