@@ -1,0 +1,57 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input that is known to be
+wrong, to show that it fails there. The inputs were copies of run 10's
+databases and netlist, changed by hand as the table says, and a copy of the
+checkout for the two checks that read the RTL or the SDC from it. Nothing here
+is part of ``make``. The clock tree check and the final timing check had
+already failed on real layouts (runs 03, 07 and 08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Scan shift simulation
+     - routed netlist with the SI pin of flop 400 of chain 3
+       (segment.solver.multiplier.tree[199]) tied to 0
+     - fails: ``chain 3: scan_out[3] is 0 in shift cycle 927, expected 1``
+       and on, 1,570 errors in chain 3 only, SCAN SHIFT FAIL, exit 1
+   * - Scan chain check (check_scan.py)
+     - chain file with that flop's line removed
+     - fails: ``chain 3: netlist order differs from the chain file (927
+       elements traced, 926 listed)``, exit 1
+   * - Four-state reset simulation
+     - RTL with the reset of s_axil_bvalid removed
+     - fails: ``s_axil_bvalid unknown in 1684 clk cycles, first at 11.0 ns``,
+       and awready, wready and right_tready unknown behind it; RESET SIM FAIL
+       for both resets and for the AXI4-Lite reset, PASS for the core reset
+       alone
+   * - Floorplan check (check_floorplan.py)
+     - recovered database with the previous-row macro turned from MY to MX and
+       s_axil_awvalid moved to the north edge
+     - fails 7 of 40: macro orientation, legal, north, keep-outs, pin sides,
+       north and east free, south pin order; exit 1
+   * - Vt mix (vt_mix.py)
+     - recovered database with every RVT cell swapped to its SLVT twin
+     - fails: ``SLVT 99.6% above 35%; RVT 0.0% below 30%``, exit 1
+   * - Final timing (final_timing.tcl), func, FF
+     - the same all-SLVT database with run 10's SPEF
+     - fails: ``hold WNS -12.2 ps TNS -889.6 ps (286 endpoints)``, exit 1
+   * - Placement timing in CI (place_timing.tcl)
+     - func SDC with m_axis_result_tready misspelt, on run 10's global
+       placement
+     - fails: ``port 'm_axis_result_ready' not found``, ``constraint check: 1
+       problems``, exit 1
+   * - Clock tree check (clock_tree.tcl)
+     - run 03's layout, and run 08's recovered database
+     - failed on clock-pin slew at typical (77.7 ps against 60 ps, run 03) and
+       on one LVT clock leaf (run 08)
+   * - Final timing (final_timing.tcl)
+     - run 07's routed database
+     - failed at FF in both modes on a hold miss of -0.2 ps
+
+Not run on a bad input: the leakage report and the drop map, which judge
+nothing, and the feed-point generator, whose output sign-off reads.

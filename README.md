@@ -114,7 +114,8 @@ recover`, about 35 minutes), then runs `signoff run signoff/dru.toml` on the
 recovered database (about 20 minutes) and the project's own checks
 (floorplan, scan chains, Vt mix, clock tree, timing per mode and corner,
 four-state reset simulation, scan shift simulation, about 45 minutes), and
-fails at the end if any failed. `make signoff-base` judges the routed
+fails at the end if any failed. Each own check has been seen to fail on a
+bad input (runs/own_checks_on_bad_inputs.rst). `make signoff-base` judges the routed
 database ahead of the Vt stage. `make signoff SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. `make views` writes the hand-off views (GDS, LEF, SS and FF
 Liberty, netlist, SPEF, SDC, and a Vt-mix report with leakage by corner) to
