@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ORFS_BACK_END = $(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)"
 
-.PHONY: ci bench early synth floorplan place cts route finish recover signoff signoff-base signoff-checks views layout-checks \
+.PHONY: ci bench early synth floorplan place cts route finish recover signoff signoff-base signoff-checks views picture layout-checks \
 	ci-flow check-floorplan check-scan vt-mix timing-place clock-tree timing-final elapsed clean
 
 # CONTINUOUS INTEGRATION
@@ -123,6 +123,11 @@ views: recover
 		VIEW=lib CORNER=$$corner ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef OUT=$(VIEWS)/dru_$$corner.lib \
 			$(RUN_OPENROAD) scripts/views.tcl || exit 1; \
 	done
+
+# LAYOUT PICTURE
+# The README's picture is generated from the recovered database.
+picture: recover
+	python3 scripts/layout_picture.py $(RECOVERED)/6_final.odb doc/images/routed.png
 
 # CHECKS
 ci-flow: $(RESULTS)/3_3_place_gp.odb

@@ -243,6 +243,7 @@ of the old and new fold.
        register arrival within half a stage of clk's. The integration notes
        give both insertion delays.
      - Hold repair of run 06 and the sign-off slack checks of runs 06 to
-       10. Run 07 missed hold at FF by 0.2 ps on one path between the
+       11. Run 07 missed hold at FF by 0.2 ps on one path between the
        clocks, which the hold ECO closed with an RVT clock tree (runs 09
-       and 10)
+       and 10). Run 11 raised every path between the clocks above 10 ps
+       at FF

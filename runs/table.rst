@@ -107,3 +107,12 @@ reached.
      - 0
      - 0
      - 11,699 (54.1%)
+   * - 11 (clean checkout, make signoff, 10 ps hold ECO)
+     - 9711faf
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +19.9
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,700 (54.1%)

@@ -9,9 +9,9 @@ three AXI4-Stream ports and an AXI4-Lite register interface.
 
 ![Routed layout, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey; fill dark](doc/images/routed.png)
 
-The picture is the recovered layout of run 10. One `make signoff` from a
-clean checkout (run 10) built the block to GDS, moved cells back to RVT where
-setup allowed, closed the last hold paths with six routed RVT buffers, and
+The picture (`make picture`) is the recovered layout of run 11. One `make signoff` from a
+clean checkout (run 11) built the block to GDS, moved cells back to RVT where
+setup allowed, raised the last thin hold paths with 20 routed RVT buffers, and
 signed off the result: `signoff run signoff/dru.toml` gives **SIGNOFF PASS**,
 and the project's own checks (floorplan, scan chains, Vt mix, clock tree,
 timing per mode and corner, four-state reset simulation, scan shift
@@ -19,26 +19,26 @@ simulation) all pass. signoff/pending is empty.
 
 ## Targets and results
 
-Recovered database of run 10 unless noted. Figures that involve the SRAM
+Recovered database of run 11 unless noted. Figures that involve the SRAM
 macros rest on their typical-only Liberty and are estimates.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | testbench `+test=workload`, frozen RTL a737f6a |
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +19.9 ps (func), +238.9 ps (shift) | sign-off, run 10 |
-| Hold at FF and SS | slack ≥ 0 | +7.0 ps (FF), +18.2 ps (SS) | sign-off, run 10 |
-| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 10 |
-| Placed standard cells | about 50,000 | 54,220 (taps, fill and decap excluded) | sign-off, run 10 |
-| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 10 |
-| Clock skew and insertion at SS | (own measurement) | clk 58.5 ps skew, 406 ps mean insertion; axil_clk 65.4 ps, 433 ps | own script, run 10 |
-| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 10 |
-| SLVT share | at most 35% | 3.5% (6.9% before the Vt stage) | own script, run 10 |
-| RVT share | at least 30% | 96.2% (88.3% before) | own script, run 10 |
-| Static IR drop | at most 3% a rail | 1.67% VDD, 1.52% VSS | sign-off, run 10 |
-| Standard-cell leakage | (recorded; the SLVT cap comes from the standby budget) | 221 uW at SS, 28.8 uW at TT | own script, run 10 |
-| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 10 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 10 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), every own check passes | run 10 |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +19.9 ps (func), +238.9 ps (shift) | sign-off, run 11 |
+| Hold at FF and SS | slack ≥ 0 | +10.4 ps (FF), +18.2 ps (SS) | sign-off, run 11 |
+| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 11 |
+| Placed standard cells | about 50,000 | 54,234 (taps, fill and decap excluded) | sign-off, run 11 |
+| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 11 |
+| Clock skew and insertion at SS | (own measurement) | clk 58.5 ps skew, 406 ps mean insertion; axil_clk 65.4 ps, 433 ps | own script, run 11 |
+| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 11 |
+| SLVT share | at most 35% | 3.4% (6.9% before the Vt stage) | own script, run 11 |
+| RVT share | at least 30% | 96.2% (88.3% before) | own script, run 11 |
+| Static IR drop | at most 3% a rail | 1.67% VDD, 1.52% VSS | sign-off, run 11 |
+| Standard-cell leakage | (recorded; the SLVT cap comes from the standby budget) | 221 uW at SS, 28.8 uW at TT | own script, run 11 |
+| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 11 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), every own check passes | run 11 |
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
 
@@ -65,13 +65,13 @@ review or a failing test, given in its commit message.
   SS, so at FF axil_clk reaches its registers about 20 ps after clk.
 - The fold's stall for a same-root label three cycles later is taken once in
   the whole testbench (`+test=narrow`).
-- Hold at FF is the thinnest margin, +7.0 ps on the AXI4-Lite read-data
-  registers, which capture the clk-domain counters on axil_clk with 30 ps of
-  hold uncertainty between the clocks. The hold ECO buffers every endpoint
-  below 5 ps in its own timing, and sign-off's worst is rdata[30], which the
-  ECO left alone.
+- Hold at FF is the thinnest margin, +10.4 ps on a scan input that func mode
+  also times. The hold ECO buffers every endpoint below 10 ps in its own
+  timing, so that the chip's flat timing, which reads hold inside a block a
+  few ps worse, keeps positive slack. That allowance was not measured on this
+  block, since the views have not been read into a chip-level run.
 - The hold ECO's detailed route walks the whole die however few nets changed
-  (about 20 minutes on 8 threads for six buffers, 22 GB at peak).
+  (run 11: 23 minutes on 8 threads for 20 buffers).
 - The flow's own IR report at the final stage (5.7%) feeds the grid from
   other points than the bump plan, and is not used; sign-off's ir check with
   the bump plan is.
