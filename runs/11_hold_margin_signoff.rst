@@ -135,3 +135,10 @@ The views were not read back into a chip-level run, so the 4 to 6 ps by
 which flat timing reads hold worse is taken from experience with this kit
 and not measured on this block. The ECO's detailed route still walks the
 whole die.
+
+Later commits
+-------------
+
+The commits after 9711faf change no input of the flow or of sign-off. They
+remove the opening comment of three scripts (picture, feed points, drop map),
+add the ``make picture`` target, and add records and documents.
