@@ -42,6 +42,11 @@ macros rest on their typical-only Liberty and are estimates.
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
 
+The sign-off limits plan 100,000 cells (setting `cells`), twice the estimate
+of about 50,000 that the requirements give, so the size check's bar of 1.5
+times the plan is loose. Synthesis gives 45,223 cells without buffers and
+ties (sign-off, run 11), which is also within 1.5 times 50,000.
+
 ## RTL freeze
 
 The RTL is frozen at commit a737f6a, after the registered segment-table read
