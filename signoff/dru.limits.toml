@@ -80,3 +80,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_stripe_cycles"
 max = 90112
+
+# Outline at RTL freeze: 54% utilization of cells, taps and macros, die 212.76 x 108.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 22979
