@@ -70,7 +70,8 @@
    "+test=reset_random +seed=3",
    "+test=narrow",
    "+test=corners",
-   "+test=config"
+   "+test=config",
+   "+test=fold"
   ]
  },
  "spec": "doc/spec.rst",

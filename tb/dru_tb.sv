@@ -1169,6 +1169,48 @@ module dru_tb;
       foreach (m.right_map[i]) m.right_map[i] = 0;
       return m;
     endfunction
+
+    // Row 0 gives each valid pixel its own label, in x order from column 30 on. Each group is a
+    // root pixel and its members, and each digit of a group puts that many single-pixel roots in
+    // front of the next member. Row 1 runs at the group's level under the whole group, so it joins
+    // the root and members but none of the single-pixel roots. Rows 2 and 3 are holes filled from row 1.
+    function dru_model fold_stripe(int width, string groups[$]);
+      dru_model m;
+      int level[];
+      int x;
+      int sign;
+      int lone;
+
+      m = blank_stripe(width, 4, 40, 12'hFFF);
+      level = new[width];
+      x = 30;
+      lone = 380;
+      foreach (groups[g]) begin
+        int base;
+        base = (g % 2 == 0) ? 100 : 250;   // far enough apart that groups never link
+        sign = 1;
+        for (int k = 0; k <= groups[g].len(); k++) begin
+          if (k > 0) begin
+            repeat (groups[g].getc(k - 1) - "0") begin
+              level[x] = base;
+              paint(m, x, 0, lone);
+              lone = (lone == 380) ? 460 : 380;
+              x++;
+            end
+          end
+
+          // Neighbouring members sit on opposite sides of the level, so they link only through row 1.
+          level[x] = base;
+          paint(m, x, 0, base + sign * rng.range(21, 35));
+          sign = -sign;
+          x++;
+        end
+      end
+      for (int column = x; column < width; column++) level[column] = level[x - 1];
+      for (int column = 30; column < width; column++) paint(m, column, 1, level[column]);
+      m.run();
+      return m;
+    endfunction
   endclass
 
   scene_maker scenes;
@@ -2499,6 +2541,135 @@ module dru_tb;
     scenario_end();
   endtask
 
+  // FOLD SPACING
+  // The fold skips a root in one cycle and issues a folded label at most every other cycle. Two
+  // labels of one root with at most one root between them issue two cycles apart and take the sum
+  // through the bypass. With two roots between, the later one stalls a cycle, and with three or
+  // more it reads the root after the write.
+  class fold_tally;
+    int gap[5];           // same-root pairs by roots between them, the last for 4 or more
+    int other_root;       // next folded label belongs to another root, at most one root between
+    int runs;             // runs of three or more folded labels of one root
+    int labels;
+
+    function void add(dru_model m);
+      int previous_root;
+      int roots_between;
+      int run;
+      previous_root = -1;
+      roots_between = 0;
+      run = 0;
+      for (int e = 0; e < m.alloc_count; e++) begin
+        if (m.eqv[e] == e) begin
+          roots_between++;
+          continue;
+        end
+        labels++;
+        if (m.eqv[e] == previous_root) begin
+          gap[roots_between < 4 ? roots_between : 4]++;
+          run++;
+          if (run == 3) runs++;
+        end else begin
+          if (previous_root >= 0 && roots_between <= 1) other_root++;
+          run = 1;
+        end
+        previous_root = m.eqv[e];
+        roots_between = 0;
+      end
+    endfunction
+  endclass
+
+  // Counts the folded labels that move no filled pixel of their root when left out of the fold.
+  function automatic int fold_blind_labels(dru_model m);
+    model_stats_t scratch;
+    int blind;
+    blind = 0;
+    for (int e = 0; e < m.alloc_count; e++) begin
+      int root;
+      sums_t partial;
+      model_plane_t plane;
+      bit moved;
+      root = m.eqv[e];
+      if (root == e) continue;
+      partial = m.entry[root];
+      for (int f = 0; f < m.alloc_count; f++) begin
+        if (f != root && f != e && m.eqv[f] == root) partial = add_sums(partial, m.entry[f]);
+      end
+      plane = solve_plane(partial, scratch);
+      moved = 0;
+      for (int i = 0; i < m.pixels(); i++) begin
+        logic [31:0] word;
+        int value;
+        word = m.pass1_words[i];
+        if (word[11:0] == INVALID && word[19] && word[18:12] < m.alloc_count && m.eqv[word[18:12]] == root) begin
+          value = clamp(int'(plane_value(plane, i % m.width, i / m.width)), 0, DISP_MAX);
+          if (value != int'(m.pass2_words[i][11:0])) moved = 1;
+        end
+      end
+      if (!moved) blind++;
+    end
+    return blind;
+  endfunction
+
+  task automatic test_fold();
+    string groups[] = '{
+      "0000000", "0000000", "0000000", "0000000",
+      "011111", "011111", "011111", "011111", "011111",
+      "0222222", "0222222", "0222222", "0222222",
+      "0333333", "0333333", "0333333", "0333333",
+      "0444444", "0444444", "0444444", "0444444",
+      "0201202", "0122010", "0120", "05", "0260", "010", "0012", "0210", "00"
+    };
+    string stripe_groups[$];
+    dru_model models[$];
+    int serials[$];
+    int labels;
+    int members;
+    int blind;
+    fold_tally tally;
+
+    // The stripes put pairs of labels of one root behind 0 to 6 other roots in label order, and
+    // runs of such labels, so the fold bypass, its stall and the plain read each occur many times.
+    scenario_begin("fold of labels of one root at every issue spacing");
+    tally = new;
+    labels = 0;
+    members = 0;
+    blind = 0;
+    foreach (groups[g]) begin
+      int cost;
+      cost = 1 + groups[g].len();
+      for (int k = 0; k < groups[g].len(); k++) cost += groups[g].getc(k) - "0";
+      if (labels + cost > SEG_DEPTH) begin
+        models.push_back(scenes.fold_stripe(96, stripe_groups));
+        stripe_groups = {};
+        labels = 0;
+      end
+      stripe_groups.push_back(groups[g]);
+      labels += cost;
+      members += groups[g].len();
+    end
+    models.push_back(scenes.fold_stripe(96, stripe_groups));
+
+    foreach (models[k]) begin
+      tally.add(models[k]);
+      blind += fold_blind_labels(models[k]);
+    end
+    $display("fold: %0d stripes, %0d folded labels, same-root pairs behind 0, 1, 2, 3 and 4+ roots: %0d %0d %0d %0d %0d",
+             models.size(), tally.labels, tally.gap[0], tally.gap[1], tally.gap[2], tally.gap[3], tally.gap[4]);
+    $display("fold: %0d pairs of different roots two cycles apart, %0d runs of three or more, %0d labels that move no fill",
+             tally.other_root, tally.runs, blind);
+    require(tally.labels == members, "every member folded into its group's root");
+    for (int k = 0; k < 5; k++) require(tally.gap[k] >= 20, $sformatf("20 same-root pairs behind %0d roots", k));
+    require(tally.other_root >= 20 && tally.runs >= 20, "different roots two cycles apart and runs of one root");
+    require(blind == 0, "every folded label moves a filled pixel");
+
+    apply_config(models[0]);
+    enable_block();
+    run_stripes(models, serials);
+    check_idle("after the fold stripes");
+    scenario_end();
+  endtask
+
   // MAIN
   string test_name = "workload";
   int seed = 1;
@@ -2529,6 +2700,7 @@ module dru_tb;
       "narrow":       test_narrow();
       "corners":      test_corners();
       "config":       test_config();
+      "fold":         test_fold();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
