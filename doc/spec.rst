@@ -374,7 +374,13 @@ Each label takes two reads and one write, about 270 cycles for 128 labels.
 Consecutive labels with the same root write and read the same entry. A label
 issued two cycles after another with the same root takes that label's sum
 instead of the root's word, and one that would issue three cycles after it
-waits a cycle. The label's own word is
+waits a cycle. A label issues at most every other cycle and the sweep passes
+a root in one cycle, so two labels of one root with no root or one root
+between them issue two cycles apart and use the bypass. With two roots
+between them the later label reaches issue three cycles after the first and
+waits one cycle. With three or more it issues four or more cycles after the
+first and reads the root's written word. Two labels never issue one cycle
+apart. The label's own word is
 registered as it leaves the macro, and its sum is formed in the write cycle,
 so the macro's access time and the 37-bit adder fall in different cycles.
 
@@ -742,20 +748,31 @@ change, and the reset reaches banks that are idle in the current phase.
    * - Bank clock
      - Units
      - Enable
+     - Closed in
    * - clk_pass1
      - Consistency check, labeler and equivalence table, previous-row port,
        moments read-add-write
      - phase is pass one, or busy_pass1, or busy_moments, or rst
+     - idle, fold and solve, pass two
    * - clk_solve
      - Fold and solver
      - phase is fold and solve, or busy_solve, or rst
+     - idle, pass one, pass two
    * - clk_pass2
      - Pass-two evaluator
      - phase is pass two, or busy_pass2, or rst
+     - idle, pass one, fold and solve
    * - clk_rwr
      - Right-row writer
      - busy_rwr (a row or stripe being loaded, or beats in flight), or
        right_valid from the skid, or rst
+     - every cycle in which no right row is being loaded
+
+A gate must be closed in every cycle of a phase in which its bank is idle and
+no stage of the bank holds a valid beat, and open in every cycle in which the
+bank's phase is active or one of its stages holds a valid beat. The reset and
+scan_en terms are outside this rule. The right-row writer may keep its clock
+while it waits, part-way through a stripe, for a free row half.
 
 The control unit, the register file, the skids, the result FIFO and the
 segment-table port multiplexer run on the free clock. A bank's busy output is
