@@ -19,14 +19,18 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ORFS_BACK_END = $(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)"
 
-.PHONY: ci bench early synth floorplan place cts route finish recover signoff signoff-base signoff-checks views picture layout-checks \
+.PHONY: ci bench clock-gates hold-buffers early synth floorplan place cts route finish recover signoff signoff-base signoff-checks views view-readback picture layout-checks \
 	ci-flow check-floorplan check-scan vt-mix timing-place clock-tree timing-final elapsed clean
 
 # CONTINUOUS INTEGRATION
-ci: bench ci-flow early
+ci: bench clock-gates ci-flow early
 
 bench:
 	signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(NUM_CORES)
+
+# The bench's runs again, with a checker of the bank clock gates bound into dru.
+clock-gates:
+	tests/clock_gates/run_clock_gates.sh build/clock_gates
 
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/dru.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(NUM_CORES)
@@ -109,7 +113,7 @@ power-sources:
 	$(RUN_OPENROAD) -python scripts/bump_sources.py $(RESULTS)/2_floorplan.odb signoff/dru.power.toml
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session of its own, so the fast view keeps the fast clock-to-output times.
+# Each Liberty view is written in a session of its own, so the fast view keeps the fast clock-to-output times. The port slews that it is written at are measured in a session before it.
 views: recover
 	mkdir -p $(VIEWS)
 	cp $(RECOVERED)/6_final.gds $(VIEWS)/dru.gds
@@ -120,9 +124,38 @@ views: recover
 	ODB=$(RECOVERED)/6_final.odb $(RUN_OPENROAD) scripts/leakage.tcl >> $(VIEWS)/dru_vt_mix.rpt
 	VIEW=lef ODB=$(RECOVERED)/6_final.odb OUT=$(VIEWS)/dru.lef $(RUN_OPENROAD) scripts/views.tcl
 	for corner in slow fast; do \
-		VIEW=lib CORNER=$$corner ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef OUT=$(VIEWS)/dru_$$corner.lib \
+		VIEW=slews CORNER=$$corner ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef OUT=$(WORK_HOME)/view_slews_$$corner.tcl \
 			$(RUN_OPENROAD) scripts/views.tcl || exit 1; \
+		VIEW=lib CORNER=$$corner ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef SLEWS=$(WORK_HOME)/view_slews_$$corner.tcl \
+			OUT=$(VIEWS)/dru_$$corner.lib $(RUN_OPENROAD) scripts/views.tcl || exit 1; \
 	done
+	$(MAKE) --no-print-directory view-readback
+
+# VIEW READ-BACK
+# A one-instance top times the block from its views, once through LEF and Liberty and once flat from the netlist and SPEF, against the block's own timing. sta reads the flat form, because openroad's read_spef -path does not annotate below the instance.
+READBACK = $(VIEWS)/readback
+
+view-readback:
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	for corner in slow fast; do \
+		FORM=block CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef \
+			$(RUN_OPENROAD) scripts/view_readback.tcl > $(READBACK)/block.$$corner.log 2>&1 || exit 1; \
+		FORM=abstract CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) FLOW_HOME=$(FLOW_HOME) \
+			$(RUN_OPENROAD) scripts/view_readback.tcl > $(READBACK)/abstract.$$corner.log 2>&1 || exit 1; \
+		FORM=flat CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) FLOW_HOME=$(FLOW_HOME) \
+			sta -exit -no_splash -no_init scripts/view_readback.tcl > $(READBACK)/flat.$$corner.log 2>&1 || exit 1; \
+	done
+	FORM=compare VIEWS=$(VIEWS) OUT_DIR=$(READBACK) tclsh scripts/view_readback.tcl > $(READBACK)/compare.txt; \
+		status=$$?; cat $(READBACK)/compare.txt; exit $$status
+
+# HOLD BUFFERS
+# Counts the hold buffers of the recovered database by insertion stage, endpoint, clock pair and mode.
+hold-buffers: recover
+	mkdir -p $(VIEWS)
+	ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef CTS_ODB=$(RESULTS)/4_1_cts.odb \
+		$(RUN_OPENROAD) scripts/hold_buffers.tcl > $(VIEWS)/hold_buffers.txt; \
+		status=$$?; cat $(VIEWS)/hold_buffers.txt; exit $$status
 
 # LAYOUT PICTURE
 # The README's picture is generated from the recovered database.

@@ -53,5 +53,35 @@ already failed on real layouts (runs 03, 07 and 08).
      - run 07's routed database
      - failed at FF in both modes on a hold miss of -0.2 ps
 
+Two checks were added later and shown failing on bad inputs of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Bank clock-gate check (``make clock-gates``)
+     - a copy of the RTL with the pass-one gate enable tied to 1, which is
+       mutant 20 of the sign-off mutant run
+     - fails in all six runs: ``CLOCK GATE ERROR pass1_gate ... enable high
+       in an idle phase with no valid beat in stripe phase SOLVE`` (and
+       IDLE, PASS2), 297,827 errors in as many closed cycles, CLOCK GATES
+       FAIL, exit 1
+   * - View read-back (view_readback.tcl)
+     - views written from a clock-tree database of this session's build
+       without parasitics, then the hold arc of s_axis_left_tvalid removed
+       from the SS Liberty and s_axil_awvalid's pin moved 1 um east in the
+       LEF
+     - fails: ``slow s_axis_left_tvalid hold: block 47.5, abstract none``
+       and ``pin s_axil_awvalid: layout {M5 122.496 0.000 122.520 0.096},
+       LEF {M5 123.496 0.000 123.520 0.096}`` at both corners, VIEW
+       READBACK FAIL: 3 rows, exit 1. On the same views unchanged it
+       passed, every group within 2.4 ps.
+
+The same check passes with the solver's busy term stuck at 0 (mutant 24),
+since busy_solve is high only inside the solve phase in every run, so that
+mutant stays a survivor.
+
 Not run on a bad input: the leakage report and the drop map, which judge
 nothing, and the feed-point generator, whose output sign-off reads.
