@@ -247,3 +247,35 @@ of the old and new fold.
        clocks, which the hold ECO closed with an RVT clock tree (runs 09
        and 10). Run 11 raised every path between the clocks above 10 ps
        at FF
+   * - 22
+     - A pass-one clock gate held open (enable stuck at 1) passed every
+       testbench run, because the bank then only reloads data flops that
+       nothing reads outside a valid beat. No test looked at a gate, so the
+       requirement of a gate on every bank that a pass leaves idle was
+       untested.
+     - medium
+     - The block specification lists, for each gate, the phases in which it
+       must be closed. A checker bound into dru judges every clk cycle of
+       six testbench runs: a gate is closed in each cycle of an idle phase
+       in which its bank holds no valid beat, and open whenever its phase is
+       active or a stage holds a valid beat (reset and scan_en aside). No
+       design change.
+     - ``make clock-gates`` in CI, which passes on the RTL and fails in all
+       six runs with the pass-one enable tied to 1. The sign-off mutant run
+       cannot see that mutant, since its bench may not reach inside the
+       design and the change shows at no port, so it stays a survivor there
+   * - 23
+     - The fold's wait for a label of the same root that would issue three
+       cycles after the one before was taken once in the whole testbench.
+     - medium
+     - A directed run builds stripes whose labels of one root stand behind
+       zero to six other roots, so that the bypass (two cycles apart), the
+       wait (three) and the plain read (four or more) each occur many times.
+       A spacing of one cycle cannot occur. No design change.
+     - ``+test=fold``: 179 folded labels in 9 stripes, 34, 32, 33, 24 and 26
+       same-root pairs behind 0, 1, 2, 3 and 4 or more roots, every result
+       word checked against the reference model. A counter bound into the
+       solver for one run outside ``make`` saw 66 bypassed sums and 33 waits
+       in this run, against 22 and 1 in ``+test=narrow`` and none elsewhere.
+       The wait is a term of the issue condition with no branch of its own,
+       so the coverage report shows only the bypass branch (66 hits)
