@@ -3,7 +3,7 @@ source $::env(PROJECT_DIR)/flow/load_routed.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The ECO aims 10 ps above zero. The rerouted nets and sign-off's own extraction move hold by a few ps, and the chip's flat timing reads hold inside a block some 4 to 6 ps worse than the block alone. Path objects do not survive a netlist edit, so only the endpoint names are kept.
+# The ECO aims 10 ps above zero. The rerouted nets and sign-off's own extraction move hold by a few ps. The margin is a chosen one: the view read-back times the block flat inside a one-instance top and finds internal hold unchanged. Path objects do not survive a netlist edit, so only the endpoint names are kept.
 set hold_margin 10.0
 set misses {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {

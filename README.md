@@ -58,23 +58,24 @@ review or a failing test, given in its commit message.
 
 - Three mutants of the last draw survive the testbench, and no test at the
   ports can show them: a write-mask bit of entry bit 246, which is written 0
-  and never read; the pass-one clock gate held open, which only reloads data
-  flops that nothing reads outside a valid beat; and the solver's busy term
-  stuck at 0, which feeds only a gate enable that the solve phase already
-  holds high.
+  and never read (18); the pass-one clock gate held open, which only reloads
+  data flops that nothing reads outside a valid beat (20); and the solver's
+  busy term stuck at 0, which feeds only a gate enable that the solve phase
+  already holds high (24). The own clock-gate check (`make clock-gates`)
+  catches 20, but the sign-off mutant run cannot use it, since its bench may
+  not reach inside the design. The same check passes with 24.
 - Synthesis maps the adders after the segment-table macros as if the macro
   output arrived at time 0. The RTL now registers the macro words first, but
   any new path from a macro output into logic is sized optimistically.
 - The clock tree holds 10 balance buffers on axil_clk and six delay buffers on
   clk's ungated branch, about 400 ps of insertion at SS. The balance is set at
   SS, so at FF axil_clk reaches its registers about 20 ps after clk.
-- The fold's stall for a same-root label three cycles later is taken once in
-  the whole testbench (`+test=narrow`).
 - Hold at FF is the thinnest margin, +10.4 ps on a scan input that func mode
-  also times. The hold ECO buffers every endpoint below 10 ps in its own
-  timing, so that the chip's flat timing, which reads hold inside a block a
-  few ps worse, keeps positive slack. That allowance was not measured on this
-  block, since the views have not been read into a chip-level run.
+  also times. The hold ECO buffers every endpoint below 10 ps. This margin
+  is chosen, not measured: the view read-back found no loss of hold inside
+  the block at a one-instance top (see the release section).
+- The Liberty views time func mode only, because each output's two arcs are
+  conditional on scan_en low.
 - The hold ECO's detailed route walks the whole die however few nets changed
   (run 11: 23 minutes on 8 threads for 20 buffers).
 - The flow's own IR report at the final stage (5.7%) feeds the grid from
