@@ -72,8 +72,8 @@ review or a failing test, given in its commit message.
   SS, so at FF axil_clk reaches its registers about 20 ps after clk.
 - Hold at FF is the thinnest margin, +10.4 ps on a scan input that func mode
   also times. The hold ECO buffers every endpoint below 10 ps. This margin
-  is chosen, not measured: the view read-back found no loss of hold inside
-  the block at a one-instance top (see the release section).
+  is a chosen one. The view read-back of `make views` measures how hold
+  inside the block reads at a one-instance top against the block alone.
 - The Liberty views time func mode only, because each output's two arcs are
   conditional on scan_en low.
 - The hold ECO's detailed route walks the whole die however few nets changed
