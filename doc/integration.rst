@@ -37,7 +37,7 @@ The clock trees inside the block start at the west-edge pins, each behind a
 BUFx12f beside its pin. axil_clk has no clock gate, so buffers behind its pin
 buffer bring its mean register arrival to clk's at SS. The mean insertion
 delay at the registers, which the chip-level tree must balance against, was
-measured by the project's clock tree script on the handed-over layout of run 11:
+measured by the project's clock tree script on the layout of run 11:
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ The port budgets count from one register of each clock, the one whose
 arrival lies nearest the mean. The chip's registers at the stream and
 AXI4-Lite ports must be timed as if clocked at that register's arrival, late
 for setup and early for hold, in both directions. Its arrivals on the
-layout of run 11, with the 5% derates, were:
+layouts of runs 11 and 12, with the 5% derates, were:
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +209,222 @@ clock-to-output times.
      - Vt shares by count and by area, standby leakage
 
 The kit's extraction rules give one RC set, so a single SPEF serves every
-corner. The Liberty delay arcs are nominal, and the chip's own 5% cell and
-net derates apply to them as to any cell. write_timing_model leaves derates
-out, and the chip's derates do not reach the block's setup and hold arcs, so
-those arcs carry the block's derates. Each input's arcs are raised by the
-difference between its derated and its nominal slack in the block.
+corner. The Liberty views are written without port drivers, at the slew that
+a BUFx2 driver gives at each input, so the chip's own drivers are counted
+once. Their delay arcs are nominal, and the chip's 5% cell and net derates
+apply to them as to any cell. The chip's derates do not reach the block's
+setup and hold arcs, so each input's arcs carry the block's derates, raised
+by the difference between its derated and its nominal slack in the block.
+
+Each output has two clock-to-output arcs. The larger is the block's late
+path and the smaller its early path, which sees smaller pin capacitances and
+slews (up to 41 ps faster at SS and 20 ps at FF on the release layout). The
+chip's late analysis takes the larger and its early analysis the smaller.
+Both arcs carry the condition scan_en low, because OpenSTA keeps only one of
+two unconditional arcs between the same pins. The views therefore time func
+mode only, and shift mode at the chip is timed flat.
+
+View read-back
+--------------
+
+``make views`` ends by timing the block from its own views in a one-instance
+top (chip_top), with the clocks, the 20 ps pin skew, the BUFx2 drivers, the
+10 fF loads and the port budgets of these notes, at SS and FF. The top counts
+its port budgets from the early and late arrivals in the table above. The
+abstract form reads the LEF and the Liberty view of its corner. The flat
+form reads the routed netlist and the SPEF. Each port group's worst setup
+and hold slack through the abstract is compared with the block's own timing
+of the same database, and so is the worst slack between registers and macros
+in the flat form. The read-back fails where either differs by more than 3 ps,
+where a port that the block times has no path through the Liberty, where a
+LEF pin differs from the layout's, or where the table above differs from the
+layout by more than 1 ps.
+
+On the release layout (run 12) every abstract row lies within 1.9 ps of the
+block's own slack, and the flat top's internal slack equals the block's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Group
+     - Check
+     - Block (ps)
+     - Abstract (ps)
+     - Flat top (ps)
+   * - SS
+     - stream in
+     - setup
+     - 24.7
+     - 26.6
+     - 24.1
+   * - SS
+     - stream in
+     - hold
+     - 65.8
+     - 65.9
+     - 65.7
+   * - SS
+     - stream out
+     - setup
+     - 207.9
+     - 209.5
+     - 214.1
+   * - SS
+     - stream out
+     - hold
+     - 150.1
+     - 151.8
+     - 147.0
+   * - SS
+     - axil in
+     - setup
+     - 99.3
+     - 100.8
+     - 99.0
+   * - SS
+     - axil in
+     - hold
+     - 58.1
+     - 58.5
+     - 51.6
+   * - SS
+     - axil out
+     - setup
+     - 733.5
+     - 734.5
+     - 737.4
+   * - SS
+     - axil out
+     - hold
+     - 133.1
+     - 134.9
+     - 130.8
+   * - SS
+     - scan in
+     - setup
+     - 197.7
+     - 199.4
+     - 196.8
+   * - SS
+     - scan in
+     - hold
+     - 18.2
+     - 18.2
+     - 18.7
+   * - SS
+     - scan out
+     - setup
+     - 249.5
+     - 250.4
+     - 253.5
+   * - SS
+     - scan out
+     - hold
+     - 110.8
+     - 112.6
+     - 107.9
+   * - SS
+     - internal
+     - setup
+     - 19.9
+     - -
+     - 19.9
+   * - SS
+     - internal
+     - hold
+     - 31.8
+     - -
+     - 31.8
+   * - FF
+     - stream in
+     - setup
+     - 279.1
+     - 279.6
+     - 278.6
+   * - FF
+     - stream in
+     - hold
+     - 18.0
+     - 18.5
+     - 17.5
+   * - FF
+     - stream out
+     - setup
+     - 378.8
+     - 380.3
+     - 382.5
+   * - FF
+     - stream out
+     - hold
+     - 64.6
+     - 64.5
+     - 62.3
+   * - FF
+     - axil in
+     - setup
+     - 546.6
+     - 547.0
+     - 545.9
+   * - FF
+     - axil in
+     - hold
+     - 19.5
+     - 20.1
+     - 17.1
+   * - FF
+     - axil out
+     - setup
+     - 865.1
+     - 866.1
+     - 867.5
+   * - FF
+     - axil out
+     - hold
+     - 58.7
+     - 58.8
+     - 56.9
+   * - FF
+     - scan in
+     - setup
+     - 392.3
+     - 392.8
+     - 391.8
+   * - FF
+     - scan in
+     - hold
+     - 12.3
+     - 12.7
+     - 13.0
+   * - FF
+     - scan out
+     - setup
+     - 391.4
+     - 392.2
+     - 393.8
+   * - FF
+     - scan out
+     - hold
+     - 51.6
+     - 51.6
+     - 49.4
+   * - FF
+     - internal
+     - setup
+     - 407.9
+     - -
+     - 407.9
+   * - FF
+     - internal
+     - hold
+     - 10.4
+     - -
+     - 10.4
+
+The flat form's boundary rows are listed but not judged. sta reads the SPEF
+below the instance and leaves the nets between the top's drivers and the
+block's pins partly without parasitics, which moves those rows by a few ps.
+
+Internal hold at the one-instance top reads as in the block alone, so the
+hold ECO's 10 ps above zero is a chosen margin for the chip's own clock
+variation, not an allowance for a measured loss.
