@@ -116,3 +116,12 @@ reached.
      - 0
      - 0
      - 11,700 (54.1%)
+   * - 12 (release 1.0, clean checkout, make signoff, signoff --release)
+     - a31dd83
+     - sign-off at the release bars, SIGNOFF PASS, own checks and view read-back pass
+     - +19.9
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,700 (54.1%)

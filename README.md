@@ -9,43 +9,87 @@ three AXI4-Stream ports and an AXI4-Lite register interface.
 
 ![Routed layout, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey; fill dark](doc/images/routed.png)
 
-The picture (`make picture`) is the recovered layout of run 11. One `make signoff` from a
-clean checkout (run 11) built the block to GDS, moved cells back to RVT where
-setup allowed, raised the last thin hold paths with 20 routed RVT buffers, and
-signed off the result: `signoff run signoff/dru.toml` gives **SIGNOFF PASS**,
-and the project's own checks (floorplan, scan chains, Vt mix, clock tree,
-timing per mode and corner, four-state reset simulation, scan shift
-simulation) all pass. signoff/pending is empty.
+The picture (`make picture`) is the recovered layout of run 11, which run 12
+repeated figure for figure. Release 1.0 (below) was built by run 12 from a
+clean checkout: the flow took the block to GDS, moved cells back to RVT where
+setup allowed and raised the last thin hold paths with 20 routed RVT
+buffers. `signoff run signoff/dru.toml --release` gives **SIGNOFF PASS** on
+the result, and the project's own checks (floorplan, scan chains, Vt mix,
+clock tree, timing per mode and corner, four-state reset simulation, scan
+shift simulation, clock gates, view read-back) all pass. signoff/pending is
+empty.
 
 ## Targets and results
 
-Recovered database of run 11 unless noted. Figures that involve the SRAM
+Recovered database of run 12 (release 1.0) unless noted. Figures that involve the SRAM
 macros rest on their typical-only Liberty and are estimates.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | testbench `+test=workload`, frozen RTL a737f6a |
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +19.9 ps (func), +238.9 ps (shift) | sign-off, run 11 |
-| Hold at FF and SS | slack ≥ 0 | +10.4 ps (FF), +18.2 ps (SS) | sign-off, run 11 |
-| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 11 |
-| Placed standard cells | about 50,000 | 54,234 (taps, fill and decap excluded) | sign-off, run 11 |
-| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 11 |
-| Clock skew and insertion at SS | (own measurement) | clk 58.5 ps skew, 406 ps mean insertion; axil_clk 65.4 ps, 433 ps | own script, run 11 |
-| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 11 |
-| SLVT share | at most 35% | 3.4% (6.9% before the Vt stage) | own script, run 11 |
-| RVT share | at least 30% | 96.2% (88.3% before) | own script, run 11 |
-| Static IR drop | at most 3% a rail | 1.67% VDD, 1.52% VSS | sign-off, run 11 |
-| Standard-cell leakage | (recorded; the SLVT cap comes from the standby budget) | 221 uW at SS, 28.8 uW at TT | own script, run 11 |
-| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 11 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), every own check passes | run 11 |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +19.9 ps (func), +238.9 ps (shift) | sign-off, run 12 |
+| Hold at FF and SS | slack ≥ 0 | +10.4 ps (FF), +18.2 ps (SS) | sign-off, run 12 |
+| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 12 |
+| Placed standard cells | about 50,000 | 54,234 (taps, fill and decap excluded) | sign-off, run 12 |
+| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 12 |
+| Clock skew and insertion at SS | (own measurement) | clk 58.5 ps skew, 406 ps mean insertion; axil_clk 65.4 ps, 433 ps | own script, run 12 |
+| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 12 |
+| SLVT share | at most 35% | 3.4% (6.9% before the Vt stage) | own script, run 12 |
+| RVT share | at least 30% | 96.2% (88.3% before) | own script, run 12 |
+| Static IR drop | at most 3% a rail | 1.67% VDD, 1.52% VSS | sign-off, run 12 |
+| Standard-cell leakage | (recorded; the SLVT cap comes from the standby budget) | 221 uW at SS, 28.8 uW at TT | own script, run 12 |
+| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 12 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 12 |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS (29 checks, goals and record included), every own check and the view read-back pass | run 12 |
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
 
 The sign-off limits plan 100,000 cells (setting `cells`), twice the estimate
 of about 50,000 that the requirements give, so the size check's bar of 1.5
-times the plan is loose. Synthesis gives 45,223 cells without buffers and
-ties (sign-off, run 11), which is also within 1.5 times 50,000.
+times the plan is loose. Synthesis gives 49,128 cells (sign-off figure
+synth_cells, every cell of the synthesized netlist, in runs/signoff.csv), of
+which 45,223 are neither buffers nor ties (the size check's count, which it
+holds to 1.5 times the plan). Both are from runs 11 and 12, and both are
+within 1.5 times 50,000.
+
+## Release 1.0
+
+Release 1.0 is commit a31dd83. Run 12 built it from a clean checkout with an
+empty build folder (runs/12_release.rst). `make signoff` rebuilt the
+recovered database and ran the own checks, which all passed. sign-off
+refuses `--release` together with `--record`, so the release bars were run
+by hand on the same build, `signoff run signoff/dru.toml -D
+variant=recovered --release`, which gave SIGNOFF PASS with nothing open and
+both goals met (stripe period and die area). `make views` then built the
+hand-off views and read them back, VIEW READBACK PASS.
+
+`make views` writes the views to build/views/, building the recovered
+database first if it is missing:
+
+| File | Contents |
+|---|---|
+| dru.gds | layout |
+| dru.lef | abstract, each used layer blocked over the block |
+| dru_slow.lib, dru_fast.lib | timing models at SS and FF, func mode |
+| dru.v | routed netlist |
+| dru.spef | parasitics, one extraction for every corner |
+| dru_func.sdc, dru_shift.sdc | constraints of each mode |
+| dru_vt_mix.rpt | Vt shares by count and by area, leakage at SS, TT and FF |
+| readback/compare.txt | the views timed in a one-instance top against the block |
+
+The integration notes (doc/integration.rst) describe each view and the
+read-back. On the release layout every port group through the LEF and
+Liberty lies within 1.9 ps of the block's own slack, and the flat top reads
+internal setup and hold exactly as the block alone. Open at the release:
+
+- Mutants 18, 20 and 24 survive the sign-off mutant run (Known weaknesses).
+- Power, leakage and IR-drop figures rest on the SRAM macros' typical-only
+  Liberty and the stated macro power, so they are estimates, as are the
+  slacks of paths through the macros.
+- 5,637 hold buffers, 10.4% of the placed cells. Half are on scan hops, and
+  1,538 of those 1,852 hops would hold without their buffers in the final
+  timing (runs/12_release.rst). They are the first candidate for area and
+  power recovery.
 
 ## RTL freeze
 
@@ -110,7 +154,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the testbench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement with the
+lock,design,bench,coverage,mutants`, the bank clock-gate check, the flow through global placement with the
 floorplan, Vt-mix and placement timing checks, and `signoff run --early` on the
 placed database.
 
@@ -123,8 +167,11 @@ four-state reset simulation, scan shift simulation, about 45 minutes), and
 fails at the end if any failed. Each own check has been seen to fail on a
 bad input (runs/own_checks_on_bad_inputs.rst). `make signoff-base` judges the routed
 database ahead of the Vt stage. `make signoff SIGNOFF_ARGS=--record` renews
-runs/signoff.csv. `make views` writes the hand-off views (GDS, LEF, SS and FF
-Liberty, netlist, SPEF, SDC, and a Vt-mix report with leakage by corner) to
-build/views/. Stage targets: `make synth`, `floorplan`, `place`, `cts`,
-`route`, `finish`. Build results go under build/, which may be a link to a
-cache folder.
+runs/signoff.csv. sign-off refuses `--release` and `--record` in one run, so a
+release runs `SIGNOFF_ARGS=--release` against the recorded figures.
+`make views` writes the hand-off views and reads them back (see the release
+section). `make clock-gates` runs the bench with the bank clock-gate checker
+bound in (also part of `make ci`), and `make hold-buffers` counts the hold
+buffers of the recovered database. Stage targets: `make synth`, `floorplan`,
+`place`, `cts`, `route`, `finish`. Build results go under build/, which may
+be a link to a cache folder.
