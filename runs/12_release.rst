@@ -38,7 +38,7 @@ reset simulation on RTL and netlist, and the scan shift simulation)::
 Flow
 ----
 
-A second build of the same flow inputs ran in this session. Every stage gave
+A second build of the same flow inputs ran beside this one. Every stage gave
 the same database in both (equal sha1 sums), except global routing, whose
 database differed (709e91de against 42908d58). The detailed router then
 reported the same violation counts in both, and the routed databases were

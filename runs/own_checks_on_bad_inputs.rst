@@ -69,8 +69,8 @@ Two checks were added later and shown failing on bad inputs of their own:
        IDLE, PASS2), 297,827 errors in as many closed cycles, CLOCK GATES
        FAIL, exit 1
    * - View read-back (view_readback.tcl)
-     - views written from a clock-tree database of this session's build
-       without parasitics, then the hold arc of s_axis_left_tvalid removed
+     - views written from the clock-tree database of a second build of run
+       12's flow inputs, without parasitics, then the hold arc of s_axis_left_tvalid removed
        from the SS Liberty and s_axil_awvalid's pin moved 1 um east in the
        LEF
      - fails: ``slow s_axis_left_tvalid hold: block 47.5, abstract none``
