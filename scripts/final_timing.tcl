@@ -55,4 +55,22 @@ set hold_failing [sta::endpoint_violation_count min]
 puts [format "timing %s %s: setup WNS %.1f ps TNS %.1f ps (%d endpoints), hold WNS %.1f ps TNS %.1f ps (%d endpoints)" \
   $mode $corner [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] $setup_failing \
   [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns] $hold_failing]
-exit [expr {$setup_wns < 0 || $hold_wns < 0}]
+
+# HOLD MARGIN
+# The hold ECO aims at 10 ps of hold slack but only logs an endpoint that it cannot bring there, so the margin is checked here on every endpoint except the ports, whose budgets are the chip's.
+set hold_bar 10.0
+set short_endpoints {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_bar -group_path_count 1000000 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  if {[$endpoint is_top_level_port]} {
+    continue
+  }
+  lappend short_endpoints [list [get_full_name $endpoint] [get_property $path_end slack]]
+}
+set short_endpoints [lsort -real -index 1 $short_endpoints]
+foreach item [lrange $short_endpoints 0 9] {
+  puts [format "hold margin %s %s: %-60s %.1f ps" $mode $corner {*}$item]
+}
+puts [format "hold margin %s %s: %d endpoints other than ports below %.1f ps of hold slack" \
+  $mode $corner [llength $short_endpoints] $hold_bar]
+exit [expr {$setup_wns < 0 || $hold_wns < 0 || [llength $short_endpoints] > 0}]

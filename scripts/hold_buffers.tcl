@@ -2,20 +2,29 @@ set corner_names {slow fast}
 source [file join [file dirname [info script]] corners.tcl]
 
 # The SPEF is read again after the SDC, because a load set after the parasitics is timed wrongly until then.
+# Without a SPEF the wires are estimated as in the flow after the clock tree, for a look at that stage.
+proc load_parasitics {} {
+  if {[info exists ::env(SPEF)]} {
+    foreach corner $::corner_names {
+      read_spef -corner $corner $::env(SPEF)
+    }
+  } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+}
+
 read_db $::env(ODB)
 source [file join [file dirname [info script]] .. flow layer_rc.tcl]
-foreach corner $corner_names {
-  read_spef -corner $corner $::env(SPEF)
-}
+load_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/dru_func.sdc
 
 # The flow repaired hold with scan_en free, so the scan inputs were timed alongside the data pins. The same view is used here, because in the functional mode alone no path would reach an SI pin.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-foreach corner $corner_names {
-  read_spef -corner $corner $::env(SPEF)
-}
+load_parasitics
 set start_time [clock seconds]
 
 # HOLD BUFFERS
