@@ -13,13 +13,17 @@ RUN_OPENROAD  = $(OPENROAD) -exit -no_splash -no_init
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
 STOCK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SYNTH_DONT_USE = $(STOCK_DONT_USE) SDF*
+# From the clock tree on, the HB delay cells are free for hold repair. HB4xp67 gives about 34 ps at FF for 1.4 times the area of a BUFx2, which gives 13.
+HOLD_DONT_USE  = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+	AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ORFS_BACK_END = $(ORFS) DONT_USE_CELLS="$(STOCK_DONT_USE)"
+ORFS_HOLD     = $(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)"
 
-.PHONY: ci bench clock-gates hold-buffers early synth floorplan place cts route finish recover signoff signoff-base signoff-checks views view-readback picture layout-checks \
+.PHONY: ci bench clock-gates hold-buffers hold-causes early synth floorplan place cts route finish recover signoff signoff-base signoff-checks views view-readback picture layout-checks \
 	ci-flow check-floorplan check-scan vt-mix timing-place clock-tree timing-final elapsed clean
 
 # CONTINUOUS INTEGRATION
@@ -49,13 +53,13 @@ place: floorplan
 	$(ORFS_BACK_END) place
 
 cts: place
-	$(ORFS_BACK_END) cts
+	$(ORFS_HOLD) cts
 
 route: cts
-	$(ORFS_BACK_END) route
+	$(ORFS_HOLD) route
 
 finish: route
-	$(ORFS_BACK_END) finish
+	$(ORFS_HOLD) finish
 
 # VT RECOVERY AND HOLD ECO
 # The routed database is copied to its own variant. Cells first move between Vt twins only, back to RVT where setup allows and faster where slew needs it, and the twins share their footprints, so the wires stay as they are. A routing ECO then puts RVT buffers in front of any data pin that still misses hold, so the clock tree keeps its cells. The variant is reported and streamed again, and it is the database that is signed off and handed over.
@@ -72,7 +76,7 @@ $(RECOVERED)/6_final.gds: $(RESULTS)/6_final.odb flow/load_routed.tcl flow/vt_re
 		$(RUN_OPENROAD) -threads $(NUM_CORES) flow/hold_eco.tcl
 	cp $(RESULTS)/6_final.sdc $(RECOVERED)/6_1_fill.sdc
 	cp $(RESULTS)/scan_chains.txt $(RECOVERED)/scan_chains.txt
-	$(ORFS_BACK_END) FLOW_VARIANT=recovered do-6_report do-gds
+	$(ORFS_HOLD) FLOW_VARIANT=recovered do-6_report do-gds
 
 # SIGN-OFF
 # Every check runs on the recovered database, and the target fails at the end if any of them failed. signoff-base judges the routed database ahead of the Vt stage.
@@ -156,6 +160,20 @@ hold-buffers: recover
 	ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef CTS_ODB=$(RESULTS)/4_1_cts.odb \
 		$(RUN_OPENROAD) scripts/hold_buffers.tcl > $(VIEWS)/hold_buffers.txt; \
 		status=$$?; cat $(VIEWS)/hold_buffers.txt; exit $$status
+
+# HOLD CAUSES
+# Macro clock arrivals and slacks at SS and FF, scan hops by clock branch pair, and hold slack on estimated against routed wires, all at the recovered database.
+hold-causes: recover
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		CORNER=$$corner ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef \
+			$(RUN_OPENROAD) scripts/macro_clocks.tcl > $(VIEWS)/macro_clocks_$$corner.txt || exit 1; \
+	done
+	CORNER=fast ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef \
+		$(RUN_OPENROAD) scripts/scan_hops.tcl > $(VIEWS)/scan_hops.txt
+	CORNER=fast ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+		$(RUN_OPENROAD) scripts/hold_estimate.tcl > $(VIEWS)/hold_estimate.txt
+	tail -n 12 $(VIEWS)/macro_clocks_slow.txt $(VIEWS)/macro_clocks_fast.txt $(VIEWS)/scan_hops.txt $(VIEWS)/hold_estimate.txt
 
 # LAYOUT PICTURE
 # The README's picture is generated from the recovered database.

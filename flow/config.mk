@@ -67,6 +67,8 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export DRU_FLOW_DIR           = $(FLOW_DIR)
+# The estimate loses up to 10.2 ps of hold against the routed wires at FF on 1% of endpoints (run 13), so repair aims that far above the ECO's 10 ps.
 export HOLD_SLACK_MARGIN      = 20
 
 # FINAL REPORT

@@ -94,6 +94,13 @@ while {$gap > $stage_delay / 2} {
 }
 utl::info FLW 761 "axil_clk balance: $stages buffers, clk arrives [format %.1f [expr {$gap * 1e12}]] ps after axil_clk at SS"
 
+source $::env(DRU_FLOW_DIR)/macro_clocks.tcl
+
+# SCAN ORDER
+# The chains were stitched by place before the tree existed, so many hops ran from an early gated branch to a later one and needed hold buffers. Each chain is now ordered by clock branch and leaf net.
+source $::env(DRU_FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # REPAIR AND LEGALIZE
 repair_timing_helper
 detailed_placement

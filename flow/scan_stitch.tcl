@@ -293,6 +293,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::info FLW 747 "scan stitch: chain $chain, $length flops"
 }
 close $chain_file
+# The chains are ordered again after the clock tree, from this copy.
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_place.txt
 utl::info FLW 748 "scan stitch: $flop_count flops in $chain_count chains, $lockups lockup latches"
 
 global_connect

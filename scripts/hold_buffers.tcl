@@ -356,8 +356,46 @@ dict for {hop data} $hops {
   }
 }
 
+# CLOCK TREE CELLS
+# Buffers and dummy loads of the tree count against the hold target where they exceed release 1.0's, and so does a delay cell by any other name.
+set tree_buffers {}
+set dummy_loads 0
+set other_delay_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^clkload} $name]} {
+    incr dummy_loads
+    continue
+  }
+  if {[string match HB* $master] && ![dict exists $stage_of $name]} {
+    incr other_delay_cells
+  }
+  if {![regexp {^(BUF|INV|HB)} $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict incr tree_buffers [regsub {_?[0-9].*$} $name ""]
+    }
+  }
+}
+set tree_total [tcl::mathop::+ 0 {*}[dict values $tree_buffers]]
+set release_tree 605
+set release_loads 214
+set tree_extra [expr {max(0, $tree_total - $release_tree) + max(0, $dummy_loads - $release_loads)}]
+puts ""
+puts [format "%-24s %8s" "clock tree cells" cells]
+dict for {prefix count} $tree_buffers {
+  puts [format "%-24s %8d" $prefix $count]
+}
+puts [format "%-24s %8d" "dummy loads" $dummy_loads]
+puts "clock tree: $tree_total buffers and $dummy_loads dummy loads, against $release_tree and $release_loads in release 1.0"
+
 puts ""
 puts [format "hold buffers: %d of %d placed standard cells (%.2f%%, taps, fill and decap excluded), %.1f um2" \
   [llength $buffers] $placed_cells [expr {100.0 * [llength $buffers] / $placed_cells}] $total_area]
+puts [format "cells added for hold or skew: %d (hold buffers %d, delay cells by other names %d, clock tree cells beyond release 1.0 %d)" \
+  [expr {[llength $buffers] + $other_delay_cells + $tree_extra}] [llength $buffers] $other_delay_cells $tree_extra]
 puts [format "scan hops with hold slack at or above zero without their buffers: %d of %d" $positive $scan_hops]
 puts "path search: $run_time s"

@@ -49,62 +49,93 @@ proc branch_class {launch_pin capture_pin} {
 }
 
 # HOPS
+# Every scan input and every flop data input, with its worst hold path, the skew between its clock pins and the delay of the hold buffers on the path
 set hops {}
-foreach pin [get_pins -hierarchical */SI] {
-  set path_ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $path_ends]} {
-    continue
-  }
-  set path_end [lindex $path_ends 0]
-  set startpoint [get_property $path_end startpoint]
-  set slack [get_property $path_end slack]
-  set capture [expr {[$path_end target_clk_delay] * 1e12}]
-  set points [get_property $path_end points]
-  set launch [get_property [lindex $points 0] arrival]
-  set hold_delay 0.0
-  set hold_count 0
-  set previous $launch
-  foreach point $points {
-    set arrival [get_property $point arrival]
-    if {[regexp {^hold(_eco_)?[0-9]+/Y$} [get_full_name [get_property $point pin]]]} {
-      set hold_delay [expr {$hold_delay + $arrival - $previous}]
-      incr hold_count
+set unit_pairs {}
+foreach {pin_name mode} {SI scan D functional} {
+  foreach pin [get_pins -hierarchical */$pin_name] {
+    if {![string match SDF* [get_property [$pin instance] ref_name]]} {
+      continue
     }
-    set previous $arrival
+    set path_ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path_ends]} {
+      continue
+    }
+    set path_end [lindex $path_ends 0]
+    set startpoint [get_property $path_end startpoint]
+    set slack [get_property $path_end slack]
+    set launch_clock [get_property [get_property $path_end startpoint_clock] name]
+    set capture_clock [get_property [get_property $path_end endpoint_clock] name]
+    set capture [expr {[$path_end target_clk_delay] * 1e12}]
+    set points [get_property $path_end points]
+    set launch [get_property [lindex $points 0] arrival]
+    set hold_delay 0.0
+    set hold_count 0
+    set previous $launch
+    foreach point $points {
+      set arrival [get_property $point arrival]
+      if {[regexp {^hold(_eco_)?[0-9]+/Y$} [get_full_name [get_property $point pin]]]} {
+        set hold_delay [expr {$hold_delay + $arrival - $previous}]
+        incr hold_count
+      }
+      set previous $arrival
+    }
+    if {[$startpoint is_top_level_port]} {
+      set class "input port"
+      set from_unit [get_full_name $startpoint]
+      regsub {\[.*$} $from_unit "" from_unit
+    } else {
+      set launch_pin [get_pins -quiet [get_full_name [$startpoint instance]]/CLK]
+      set capture_pin [get_pins [get_full_name [$pin instance]]/CLK]
+      set class [expr {[llength $launch_pin] ? [branch_class $launch_pin $capture_pin] : "from macro"}]
+      set from_unit [lindex [split [get_full_name [$startpoint instance]] .] 0]
+    }
+    set before [expr {$slack - $hold_delay}]
+    dict lappend hops [list $mode $class] [list [expr {$capture - $launch}] $slack $before $hold_count]
+    if {$mode eq "functional" && $hold_count} {
+      set to_unit [lindex [split [get_full_name [$pin instance]] .] 0]
+      dict lappend unit_pairs "$from_unit -> $to_unit, $launch_clock -> $capture_clock" [list $hold_count $before]
+    }
   }
-  if {[$startpoint is_top_level_port]} {
-    set class "scan input port"
-  } else {
-    set launch_pin [get_pins [get_full_name [$startpoint instance]]/CLK]
-    set capture_pin [get_pins [get_full_name [$pin instance]]/CLK]
-    set class [branch_class $launch_pin $capture_pin]
-  }
-  dict lappend hops $class [list [expr {$capture - $launch}] $slack [expr {$slack - $hold_delay}] $hold_count]
 }
 
-# TABLE
+# TABLES
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-puts [format "%-18s %6s %9s %8s %9s %9s %9s %9s %10s" "scan hops ($corner)" hops "buffered" buffers "mean skew" "max skew" "min hold" "med hold" "med before"]
-set total_hops 0
-set total_buffers 0
-foreach class {"same leaf" "same branch" "gate to gate" "gate to ungated" "ungated to gate" "other clock" "scan input port"} {
-  if {![dict exists $hops $class]} {
-    continue
+foreach mode {scan functional} {
+  puts ""
+  puts [format "%-18s %6s %9s %8s %9s %9s %9s %9s %10s" "$mode hops ($corner)" hops "buffered" buffers "mean skew" "max skew" "min hold" "med hold" "med before"]
+  set total_hops 0
+  set total_buffers 0
+  foreach class {"same leaf" "same branch" "gate to gate" "gate to ungated" "ungated to gate" "other clock" "from macro" "input port"} {
+    if {![dict exists $hops [list $mode $class]]} {
+      continue
+    }
+    set items [dict get $hops [list $mode $class]]
+    set skews [lmap item $items {lindex $item 0}]
+    set slacks [lmap item $items {lindex $item 1}]
+    set before [lmap item $items {lindex $item 2}]
+    set buffers [tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 3}]]
+    set buffered [llength [lsearch -all -not -index 3 $items 0]]
+    puts [format "%-18s %6d %9d %8d %9.1f %9.1f %9.1f %9.1f %10.1f" $class [llength $items] $buffered $buffers \
+      [expr {[tcl::mathop::+ {*}$skews] / double([llength $skews])}] [tcl::mathfunc::max {*}$skews] \
+      [tcl::mathfunc::min {*}$slacks] [median $slacks] [median $before]]
+    incr total_hops [llength $items]
+    incr total_buffers $buffers
   }
-  set items [dict get $hops $class]
-  set skews [lmap item $items {lindex $item 0}]
-  set slacks [lmap item $items {lindex $item 1}]
-  set before [lmap item $items {lindex $item 2}]
-  set buffers [tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 3}]]
-  set buffered [llength [lsearch -all -not -index 3 $items 0]]
-  puts [format "%-18s %6d %9d %8d %9.1f %9.1f %9.1f %9.1f %10.1f" $class [llength $items] $buffered $buffers \
-    [expr {[tcl::mathop::+ {*}$skews] / double([llength $skews])}] [tcl::mathfunc::max {*}$skews] \
-    [tcl::mathfunc::min {*}$slacks] [median $slacks] [median $before]]
-  incr total_hops [llength $items]
-  incr total_buffers $buffers
+  puts "$mode hops: $total_hops, hold buffers on them: $total_buffers"
 }
-puts "scan hops: $total_hops, hold buffers on them: $total_buffers"
+
+# Buffered functional hops by unit and clock pair, most buffers first
+puts ""
+puts [format "%-64s %6s %8s %10s" "buffered functional hops ($corner)" hops buffers "med before"]
+set rows {}
+dict for {pair items} $unit_pairs {
+  lappend rows [list $pair [llength $items] [tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 0}]] [median [lmap item $items {lindex $item 1}]]]
+}
+foreach row [lrange [lsort -integer -decreasing -index 2 $rows] 0 14] {
+  puts [format "%-64s %6d %8d %10.1f" {*}$row]
+}
