@@ -58,6 +58,47 @@ foreach clock {clk axil_clk} {
   }
 }
 
+# PORT REGISTERS
+# The port budgets are referred to the mean register arrival, so a port register's offset from that mean moves its port slack one for one.
+set port_registers [dict create]
+set interface_ports [get_ports {s_axis_* m_axis_* s_axil_*}]
+foreach path_end [find_timing_paths -from $interface_ports -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  if {![$endpoint is_top_level_port]} {
+    dict set port_registers [get_full_name [$endpoint instance]] input
+  }
+}
+foreach path_end [find_timing_paths -to $interface_ports -group_path_count 100000 -endpoint_path_count 1] {
+  set startpoint [get_property $path_end startpoint]
+  if {![$startpoint is_top_level_port]} {
+    dict set port_registers [get_full_name [$startpoint instance]] output
+  }
+}
+foreach clock {clk axil_clk} {
+  if {![dict exists $latencies $clock]} {
+    continue
+  }
+  set values {}
+  set offsets {input {} output {}}
+  dict for {pin corners} [dict get $latencies $clock] {
+    lappend values [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {pin corners} [dict get $latencies $clock] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $port_registers $name]} {
+      dict lappend offsets [dict get $port_registers $name] [expr {[dict get $corners $corner] * 1e12 - $mean}]
+    }
+  }
+  foreach side {input output} {
+    set side_offsets [dict get $offsets $side]
+    if {[llength $side_offsets]} {
+      puts [format "%-9s %-8s %6d port registers (%s) offset from the mean: %.1f to %.1f ps" $clock $corner \
+        [llength $side_offsets] $side [tcl::mathfunc::min {*}$side_offsets] [tcl::mathfunc::max {*}$side_offsets]]
+    }
+  }
+}
+
 # TREE CELLS AND CLOCK PIN SLEW
 # The tree is traced in the database from the clock ports through buffers, inverters and clock gates. Every pin on it counts: buffers, gates, latches, flops and macros.
 set on_tree [dict create]
