@@ -279,3 +279,92 @@ of the old and new fold.
        in this run, against 22 and 1 in ``+test=narrow`` and none elsewhere.
        The wait is a term of the issue condition with no branch of its own,
        so the coverage report shows only the bypass branch (66 hits)
+
+Hold-buffer recovery
+--------------------
+
+The plan to recover the hold buffers of release 1.0 at the same outline,
+margins and testbench was read once against the budgets and limits, on
+release 1.0's records. Five faults were shown (rows 24 to 28). Rows 29 and 30
+cover the two methods that the plan did not name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - 24
+     - A lower hold-repair margin leaves more endpoints to the hold ECO, which
+       reads at most 1,000 paths a group, adds at most four buffers an
+       endpoint, none where setup is 40 ps or less, and only logs an endpoint
+       left below 10 ps. No check failed above 0 ps, so the 10 ps margin could
+       fall short unseen.
+     - high
+     - The final timing check of ``make signoff`` fails on any endpoint other
+       than a port below 10 ps of hold slack, in func and shift mode at SS and
+       FF. The repair margin stays at 20 ps, from the 1% tail (-10.2 ps) of
+       the estimated-to-routed hold difference at FF.
+     - The timing checks of ``make signoff``. On the routed database ahead of
+       the ECO the check fails with 19 endpoints below 10 ps (run 13). The
+       tail is measured in run 13.
+   * - 25
+     - An earlier macro clock gains hold at FF but costs about 1.75 times as
+       much setup at SS, and the macro clock gate's enable check loses as
+       much.
+     - high
+     - Measured per macro clock pin: the write clocks of the segment table
+       keep 31 to 41 ps of setup at SS and stay. Only single-port macros move,
+       and a tap is kept only where inputs and enable keep 60 ps of setup on
+       the estimate. Moving the read clocks took hold from the write data
+       pins (attempt 13b) and was dropped.
+     - Run 13's macro clock table and attempt 13b; ``make hold-causes`` on
+       the record run gives each macro's slacks after routing.
+   * - 26
+     - The census counted only cells named as hold buffers, so delay moved
+       into the clock tree, or cells named by a new script, would escape the
+       hold-buffer target.
+     - medium
+     - ``make hold-buffers`` also counts the clock tree's buffers and dummy
+       loads against release 1.0's 605 and 214, and every HB delay cell not
+       named as a hold buffer, and adds them to the cells charged to hold.
+     - ``make hold-buffers`` on the record run.
+   * - 27
+     - A tree with less insertion can pass the typical-corner slew check
+       while slew at SS worsens and the port registers move from the mean
+       arrival, with +24.7 ps of stream-input setup at SS.
+     - medium
+     - The tree builder's settings are unchanged in this release. The clock
+       tree check prints the port registers' offsets from the mean arrival at
+       each corner beside the clock pin slew.
+     - The clock tree check at SS, TT and FF and sign-off's port skew on the
+       record run.
+   * - 28
+     - Ordering the chains again after the tree can move a chain's first or
+       last flop away from the west pins (scan_in hold at FF is 12.3 ps), and
+       the shift simulation has no delays.
+     - medium
+     - Each chain keeps its first and last flops, its lockup latch with its
+       neighbours and its synchronizer pairs. Only the flops between them are
+       ordered again.
+     - The scan chain check and the scan shift simulation of ``make
+       signoff`` and shift-mode hold at FF on the record run. On run 13's
+       attempts the chain ends and members were compared with the placed
+       chains and were equal.
+   * - 29
+     - The HB delay cells are slower at SS as well, so a hold repair with
+       them can take setup from paths that share the buffered net.
+     - medium
+     - The repair keeps its setup margin when it inserts any buffer, and the
+       setup repair runs first at each stage.
+     - Setup at SS in both modes on the record run.
+   * - 30
+     - Ordering chains by clock branch and leaf net lengthens the scan wires,
+       since each branch is swept across the chain's band.
+     - low
+     - Accepted. Each branch adds one sweep of about 200 um a chain.
+       Global route showed no overflow (attempt 13d).
+     - Global route and detailed route of the record run.

@@ -53,7 +53,7 @@ already failed on real layouts (runs 03, 07 and 08).
      - run 07's routed database
      - failed at FF in both modes on a hold miss of -0.2 ps
 
-Two checks were added later and shown failing on bad inputs of their own:
+Three checks were added later and shown failing on bad inputs of their own:
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,13 @@ Two checks were added later and shown failing on bad inputs of their own:
        LEF {M5 123.496 0.000 123.520 0.096}`` at both corners, VIEW
        READBACK FAIL: 3 rows, exit 1. On the same views unchanged it
        passed, every group within 2.4 ps.
+   * - Hold margin in final timing (final_timing.tcl)
+     - the routed database of a rebuild of release 1.0 ahead of the Vt stage
+       and the hold ECO (run 13), func mode at FF
+     - fails: ``hold margin func fast: 19 endpoints other than ports below
+       10.0 ps of hold slack``, the worst regs.s_axil_rdata[17] at -0.2 ps,
+       exit 1. Release 1.0's recovered database held 10 ps on every endpoint
+       (run 12).
 
 The same check passes with the solver's busy term stuck at 0 (mutant 24),
 since busy_solve is high only inside the solve phase in every run, so that
