@@ -83,8 +83,7 @@ Three checks were added later and shown failing on bad inputs of their own:
        and the hold ECO (run 13), func mode at FF
      - fails: ``hold margin func fast: 19 endpoints other than ports below
        10.0 ps of hold slack``, the worst regs.s_axil_rdata[17] at -0.2 ps,
-       exit 1. Release 1.0's recovered database held 10 ps on every endpoint
-       (run 12).
+       exit 1. The passing case is the record run's own ``make signoff``.
 
 The same check passes with the solver's busy term stuck at 0 (mutant 24),
 since busy_solve is high only inside the solve phase in every run, so that
