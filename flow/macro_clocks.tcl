@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 
 # EARLY MACRO CLOCKS
 # The macro clock gates hang on the ungated branch, behind the delay buffers that balance it against the gated branches. The macros' inputs need 50 ps of hold, so each hop into a macro took about four hold buffers. A single-port macro's gate, where the macro has setup to spare on its inputs and enable, moves up its branch to an earlier tap, as far as the hold of its inputs asks. The segment table's gates stay: its write data arrives late from the solver, and its read data reaches its write pins within the cycle, so an earlier read clock takes hold from the write pins.
-# The macro's clock aims 30 ps ahead of the registers that feed it. A tap is kept only where the macro's inputs and gate enable keep 60 ps of setup on the estimated wires, so that at least 40 ps remain for the hold ECO after routing.
+# The macro's clock aims 30 ps ahead of the data that the registers feeding it launch, their clock arrival plus clock-to-output, taken as the median over the worst hold paths of its inputs. A tap is kept only where the macro's inputs and gate enable keep 60 ps of setup on the estimated wires, so that at least 40 ps remain for the hold ECO after routing.
 set lead 30.0
 set setup_floor 60.0
 
@@ -51,6 +51,7 @@ proc checked_pins {clock_pin} {
   return $checked
 }
 
+# Capture clock less the launched data's arrival at the launching flop's output, on each pin's worst hold path
 proc median_skew {pins} {
   set skews {}
   foreach pin $pins {
@@ -114,10 +115,10 @@ foreach inst [$block getInsts] {
   }
   if {$chosen eq ""} {
     estimate_parasitics -placement
-    utl::info FLW 811 "macro clocks: [$inst getName] stays on [$home getName], median hold skew [format %.1f $skew] ps"
+    utl::info FLW 811 "macro clocks: [$inst getName] stays on [$home getName], clock [format %.1f $skew] ps behind the launched data"
     continue
   }
   incr moved
-  utl::info FLW 812 "macro clocks: [$gate getName] moved from [$home getName] to [[lindex $chosen 0] getName], [format %.1f [lindex $chosen 1]] ps earlier at FF, median hold skew was [format %.1f $skew] ps, setup slack [format %.1f [setup_slack $pins $gate]] ps"
+  utl::info FLW 812 "macro clocks: [$gate getName] moved from [$home getName] to [[lindex $chosen 0] getName], [format %.1f [lindex $chosen 1]] ps earlier at FF, was [format %.1f $skew] ps behind the launched data, setup slack [format %.1f [setup_slack $pins $gate]] ps"
 }
 utl::info FLW 813 "macro clocks: $moved macro clock gates moved to earlier taps"

@@ -22,26 +22,32 @@ Macro clocks
 worst path on the macro's inputs (setup and hold), "rd" the macro's own
 read paths, "ena" the setup slack of its clock gate's enable::
 
-   macro clock pin (slow)                 early    late | in setup  launch capture | rd setup | ena setup
-   front.prev_row.ram.macro/clk           382.1   446.9 |    331.2   586.8   382.1 |    507.1 |    231.9
-   front.row_a.macro/clk                  378.2   441.5 |    427.4   574.7   378.2 |    437.2 |    310.1
-   front.row_b.macro/clk                  378.3   441.8 |    405.2   574.7   378.3 |    500.7 |    314.6
-   segment.g_quarter[0].macro.macro/rclk  394.5   462.3 |    375.5   501.2   394.5 |    496.2 |    344.6
-   segment.g_quarter[0].macro.macro/wclk  395.2   463.2 |     32.9   516.4   395.2 |        - |    361.3
-   segment.g_quarter[1].macro.macro/wclk  393.6   461.0 |     31.1   525.6   393.6 |        - |    354.6
-   segment.g_quarter[2].macro.macro/wclk  395.4   463.3 |     36.3   527.2   395.4 |        - |    420.6
-   segment.g_quarter[3].macro.macro/wclk  394.4   461.9 |     40.7   512.9   394.4 |        - |    330.9
+   macro clock pin (slow)                   early    late | in setup  launch capture |  in hold  launch capture | rd setup | ena setup
+   front.prev_row.ram.macro/clk             382.1   446.9 |    331.2   435.4   382.1 |    112.8   359.5   446.9 |    507.1 |    231.9
+   front.row_a.macro/clk                    378.2   441.5 |    427.4   441.9   378.2 |     78.5   368.5   441.5 |    437.2 |    310.1
+   front.row_b.macro/clk                    378.3   441.8 |    405.2   441.9   378.3 |     96.1   357.3   441.8 |    500.7 |    314.6
+   segment.g_quarter[0].macro.macro/rclk    394.5   462.3 |    375.5   417.8   394.5 |    115.2   377.9   462.3 |    496.2 |    344.6
+   segment.g_quarter[0].macro.macro/wclk    395.2   463.2 |     32.9   457.2   395.2 |     75.1   380.1   463.2 |        - |    361.3
+   segment.g_quarter[1].macro.macro/wclk    393.6   461.0 |     31.1   478.3   393.6 |     80.0   373.8   461.0 |        - |    354.6
+   segment.g_quarter[2].macro.macro/wclk    395.4   463.3 |     36.3   456.4   395.4 |     72.0   377.5   463.3 |        - |    420.6
+   segment.g_quarter[3].macro.macro/wclk    394.4   461.9 |     40.7   452.7   394.4 |     70.7   381.3   461.9 |        - |    330.9
 
-   macro clock pin (fast)                 early    late |  in hold  launch capture
-   front.prev_row.ram.macro/clk           216.3   252.6 |     17.3   258.9   252.6
-   front.row_a.macro/clk                  212.7   247.6 |      8.1   254.4   247.6
-   front.row_b.macro/clk                  212.8   247.8 |     15.8   252.5   247.8
-   segment.g_quarter[0].macro.macro/wclk  222.7   259.7 |     14.4   243.7   259.7
+   macro clock pin (fast)                   early    late | in setup  launch capture |  in hold  launch capture | rd setup | ena setup
+   front.prev_row.ram.macro/clk             216.3   252.6 |    623.0   244.1   216.3 |     17.3   201.2   252.6 |    608.9 |    598.1
+   front.row_a.macro/clk                    212.7   247.6 |    675.4   244.1   212.7 |      8.1   208.1   247.6 |    587.2 |    649.0
+   front.row_b.macro/clk                    212.8   247.8 |    672.7   247.3   212.8 |     15.8   208.6   247.8 |    618.2 |    659.3
+   segment.g_quarter[0].macro.macro/rclk    221.8   258.7 |    656.5   233.1   221.8 |     25.3   196.8   258.7 |    613.7 |    667.2
+   segment.g_quarter[0].macro.macro/wclk    222.7   259.7 |    420.5   269.1   222.7 |     14.4   196.3   259.7 |        - |    664.0
+   segment.g_quarter[1].macro.macro/wclk    221.0   257.4 |    412.1   279.1   221.0 |     16.4   202.6   257.4 |        - |    657.5
+   segment.g_quarter[2].macro.macro/wclk    222.1   258.9 |    419.2   264.3   222.1 |     14.0   219.3   258.9 |        - |    686.5
+   segment.g_quarter[3].macro.macro/wclk    221.1   257.4 |    418.8   260.0   221.1 |     14.6   200.8   257.4 |        - |    650.1
 
 The three other read clocks read like g_quarter[0]'s. The macro clock gates
-hang on the ungated branch behind its eight delay buffers, so the macros
-are clocked about as late as the registers that feed them, and each of
-their inputs needs 50 ps of hold (the fakeram Liberty). The write inputs of
+hang on the ungated branch behind its eight delay buffers. At FF the macros
+see the clock 10 to 25 ps after the registers that feed them (early
+arrivals), and their hold check, late capture against early launch, 40 to
+60 ps after. Each of their inputs needs 50 ps of hold (the fakeram
+Liberty). The write inputs of
 the segment table keep only 31 to 41 ps of setup at SS, because the solver
 drives the write data through a long adder, so their clocks cannot move
 earlier. The three single-port macros and the four read clocks keep 331 to
@@ -50,22 +56,24 @@ earlier. The three single-port macros and the four read clocks keep 331 to
 Scan and functional hops
 ------------------------
 
-``scripts/scan_hops.tcl`` at FF. "before" is the hold slack less the delay
-of the path's hold buffers::
+``scripts/scan_hops.tcl`` at FF. The skew is taken between the early
+arrivals at the two clock pins, and "before" is the hold slack less the
+delay of the path's hold buffers::
 
    scan hops (fast)     hops  buffered  buffers mean skew  max skew  min hold  med hold med before
-   same leaf            4341       332      340      -3.5      19.7      18.6      26.7       26.0
-   same branch          2467      1095     1277      -3.1      29.7      16.9      27.2       20.4
-   gate to gate          402       331      819      -2.1      40.2      15.7      28.9        6.1
-   gate to ungated        92        92      303       8.2      28.6      11.8      20.5      -23.7
-   ungated to gate        93        92      192     -21.3       1.7      28.1      36.5        7.0
-   other clock             1         1        2   -1027.5   -1027.5      40.4      40.4       -2.9
+   same leaf            4341       332      340      -0.0       2.0      18.6      26.7       26.0
+   same branch          2467      1095     1277      -0.0      15.6      16.9      27.2       20.4
+   gate to gate          402       331      819       0.2      34.4      15.7      28.9        6.1
+   gate to ungated        92        92      303      16.3      32.4      11.8      20.5      -23.7
+   ungated to gate        93        92      192     -16.4       2.7      28.1      36.5        7.0
+   other clock             1         1        2     -13.0     -13.0      40.4      40.4       -2.9
    input port              8         8       32      33.4      60.5      12.1      31.6      -20.9
    scan hops: 7404, hold buffers on them: 2965
 
 A scan hop between two flops of one leaf holds 26 ps before buffering, so
-the 20 ps repair margin buffers every hop whose capture clock is a few ps
-late. The placement-ordered chains change leaf net on 3,054 of 7,404 hops
+the 20 ps repair margin buffers every hop whose capture clock is more than
+a few ps late, which is about half of the hops between two leaves of one
+branch. The placement-ordered chains change leaf net on 3,054 of 7,404 hops
 and clock branch on 587, and those hops carry 2,591 of the 2,965 buffers.
 
 The functional hops that carry buffers are mostly at the input ports, whose

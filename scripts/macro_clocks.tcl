@@ -19,16 +19,24 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Worst path of each kind and its clock arrivals, launch at the startpoint and capture at the endpoint's clock pin
-proc worst {args} {
-  set path_ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+# Worst path of each kind and its clock arrivals, launch at the startpoint's clock pin and capture at the endpoint's. The path starts at the launching flop's output, and a pin query frees the path, so the launch clock is read last.
+proc worst {check args} {
+  set path_ends [find_timing_paths -path_delay $check {*}$args -group_path_count 1 -endpoint_path_count 1]
   if {![llength $path_ends]} {
     return [list - - - -]
   }
   set path_end [lindex $path_ends 0]
-  set launch [get_property [lindex [get_property $path_end points] 0] arrival]
+  set slack [get_property $path_end slack]
   set capture [expr {[$path_end target_clk_delay] * 1e12}]
-  return [list [get_property $path_end slack] $launch $capture [get_full_name [get_property $path_end startpoint]]]
+  set startpoint [get_property $path_end startpoint]
+  set launch -
+  if {![$startpoint is_top_level_port]} {
+    set instance [get_full_name [$startpoint instance]]
+    foreach clock_pin [get_pins -quiet [list $instance/CLK $instance/clk $instance/rclk]] {
+      set launch [get_property $clock_pin [expr {$check eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
+    }
+  }
+  return [list $slack $launch $capture [get_full_name $startpoint]]
 }
 
 proc ps {value} {
@@ -61,9 +69,9 @@ foreach inst [get_cells *] {
         }
       }
     }
-    lassign [worst -path_delay max -to $checked] in_setup setup_launch setup_capture
-    lassign [worst -path_delay min -to $checked] in_hold hold_launch hold_capture
-    lassign [worst -path_delay max -from $clock_pin] read_setup - read_capture
+    lassign [worst max -to $checked] in_setup setup_launch setup_capture
+    lassign [worst min -to $checked] in_hold hold_launch hold_capture
+    lassign [worst max -from $clock_pin] read_setup - read_capture
 
     set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
     set enable [get_pins -quiet [get_full_name $gate]/ENA]

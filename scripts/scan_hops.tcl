@@ -49,7 +49,7 @@ proc branch_class {launch_pin capture_pin} {
 }
 
 # HOPS
-# Every scan input and every flop data input, with its worst hold path, the skew between its clock pins and the delay of the hold buffers on the path
+# Every scan input and every flop data input, with its worst hold path, the skew between its clock pins and the delay of the hold buffers on the path. From a port or a macro the skew is the path's capture latency less the data's launch.
 set hops {}
 set unit_pairs {}
 foreach {pin_name mode} {SI scan D functional} {
@@ -80,14 +80,23 @@ foreach {pin_name mode} {SI scan D functional} {
       }
       set previous $arrival
     }
+    # The path starts at the launching flop's output, so the launch clock is read at its clock pin, after every figure of the path, since a pin query frees the path.
+    set launch_clock_pin [expr {[$startpoint is_top_level_port] ? "" : [get_pins -quiet [get_full_name [$startpoint instance]]/CLK]}]
+    if {[llength $launch_clock_pin]} {
+      set launch [get_property $launch_clock_pin arrival_min_rise]
+    }
     if {[$startpoint is_top_level_port]} {
       set class "input port"
       set from_unit [get_full_name $startpoint]
       regsub {\[.*$} $from_unit "" from_unit
     } else {
-      set launch_pin [get_pins -quiet [get_full_name [$startpoint instance]]/CLK]
       set capture_pin [get_pins [get_full_name [$pin instance]]/CLK]
-      set class [expr {[llength $launch_pin] ? [branch_class $launch_pin $capture_pin] : "from macro"}]
+      set class [expr {[llength $launch_clock_pin] ? [branch_class $launch_clock_pin $capture_pin] : "from macro"}]
+
+      # Between two flops the skew is taken from the early arrivals at both clock pins, without the derates' spread.
+      if {[llength $launch_clock_pin]} {
+        set capture [get_property $capture_pin arrival_min_rise]
+      }
       set from_unit [lindex [split [get_full_name [$startpoint instance]] .] 0]
     }
     set before [expr {$slack - $hold_delay}]
