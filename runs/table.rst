@@ -125,3 +125,48 @@ reached.
      - 0
      - 0
      - 11,700 (54.1%)
+   * - 13 (rebuild of release 1.0 for the hold causes)
+     - 25e99d3
+     - routed and reported (Vt stage stopped)
+     - +21.0 (routed, before the Vt stage)
+     - 0
+     - -0.2 (FF, before the ECO)
+     - 0
+     - 0
+     - 11,698 (54%) at global route
+   * - 13a (HB cells, chains by branch)
+     - working tree
+     - clock tree
+     - -
+     - -
+     - +20.0 on the estimate (repair margin)
+     - -
+     - -
+     - -
+   * - 13b (13a, read clocks earlier too)
+     - working tree
+     - clock tree
+     - -
+     - -
+     - -13.4 on the estimate (RSZ-0064)
+     - -
+     - -
+     - -
+   * - 13c (13a, single-port macro clocks earlier)
+     - working tree
+     - global route
+     - -0.0 (global route)
+     - -0.0
+     - -
+     - 0
+     - -
+     - 11,557 (53%)
+   * - 13d (13c, chains by leaf net)
+     - 6dfc235
+     - global route
+     - -6.0 (global route)
+     - -9.5
+     - -
+     - 0
+     - -
+     - 11,475 (53%)

@@ -357,7 +357,7 @@ dict for {hop data} $hops {
 }
 
 # CLOCK TREE CELLS
-# Buffers and dummy loads of the tree count against the hold target where they exceed release 1.0's, and so does a delay cell by any other name.
+# Buffers and dummy loads of the tree count against the hold target where they exceed release 1.0's, and so does a delay cell by any other name. Release 1.0's figures are counted the same way, by name, on its rebuild (run 13).
 set tree_buffers {}
 set dummy_loads 0
 set other_delay_cells 0
@@ -382,7 +382,7 @@ foreach inst [$block getInsts] {
 }
 set tree_total [tcl::mathop::+ 0 {*}[dict values $tree_buffers]]
 set release_tree 605
-set release_loads 214
+set release_loads 219
 set tree_extra [expr {max(0, $tree_total - $release_tree) + max(0, $dummy_loads - $release_loads)}]
 puts ""
 puts [format "%-24s %8s" "clock tree cells" cells]
