@@ -53,7 +53,7 @@ already failed on real layouts (runs 03, 07 and 08).
      - run 07's routed database
      - failed at FF in both modes on a hold miss of -0.2 ps
 
-Three checks were added later and shown failing on bad inputs of their own:
+Three checks were added later, and one changed, and each was shown failing on a bad input of its own:
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,13 @@ Three checks were added later and shown failing on bad inputs of their own:
        LEF {M5 123.496 0.000 123.520 0.096}`` at both corners, VIEW
        READBACK FAIL: 3 rows, exit 1. On the same views unchanged it
        passed, every group within 2.4 ps.
+   * - Scan shift simulation with 10 ps of clock-to-output in the flop
+       models (run 14)
+     - run 14a's routed netlist with the SI pin of flop 400 of chain 3
+       (segment.solver.multiplier.operand_negative[16]) tied to 0
+     - fails: ``chain 3: scan_out[3] is 1 in shift cycle 926, expected 0``
+       and on, 1,600 errors in chain 3 only, SCAN SHIFT FAIL, exit 1. On the
+       same netlist unchanged it passes.
    * - Hold margin in final timing (final_timing.tcl)
      - the routed database of a rebuild of release 1.0 ahead of the Vt stage
        and the hold ECO (run 13), func mode at FF

@@ -20,17 +20,19 @@ python3 tests/scan_shift/scan_chains.py "$chains" "$netlist" "$out/scan_chains.v
   || { echo "SCAN SHIFT FAIL: chain order file rejected"; exit 1; }
 
 # CELL MODELS
-# The kit models only the RVT cells, so LVT and SLVT models are derived under new names.
-for vt in L SL; do
+# The kit models only the RVT cells, so LVT and SLVT models are derived under new names. The models have no delays, so a flop whose clock passes more cells of the tree than the flop before it in the chain would take the new bit in the same time step. In every copy the clock-to-output paths get 10 ps, more than any number of zero-delay steps.
+for vt in R L SL; do
+  strip='/^primitive/,/^endprimitive/d'
+  [ "$vt" = R ] && strip=''
   for file in "$cells"/asap7sc7p5t_*_RVT_*.v; do
-    sed -e '/^primitive/,/^endprimitive/d' -e "s/^module \([A-Za-z0-9_]*_ASAP7_75t_\)R /module \1$vt /" \
+    sed -e "$strip" -e "s/^module \([A-Za-z0-9_]*_ASAP7_75t_\)R /module \1$vt /" -e '/CLK => (Q/s/) = 0;/) = 0.01;/' \
       "$file" > "$out/$(basename "$file" .v)_$vt.v"
   done
 done
 
 # SIMULATION
 iverilog -g2012 -gspecify -I "$out" -o "$out/scan.vvp" -s dru_scan_tb tests/scan_shift/dru_scan_tb.v \
-  "$netlist" models/*.sv "$cells"/asap7sc7p5t_*.v "$out"/asap7sc7p5t_*_L.v "$out"/asap7sc7p5t_*_SL.v \
+  "$netlist" models/*.sv "$out"/asap7sc7p5t_*_R.v "$out"/asap7sc7p5t_*_L.v "$out"/asap7sc7p5t_*_SL.v \
   "$cells/empty.v" > "$out/compile.log" 2>&1 \
   || { grep -v "warning" "$out/compile.log" | head -n 20; echo "SCAN SHIFT FAIL: compile"; exit 1; }
 vvp -n "$out/scan.vvp" > "$out/shift.log" 2>&1 || true
