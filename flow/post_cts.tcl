@@ -43,26 +43,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 763 "clock tree: $moved register clock pins moved to leaf nets"
 
-# BANK GATE ROOTS
-# The net that carries the bank clock gates also carries the root of the ungated delay chain and a large dummy load, and its BUFx8 driver gave that load 75 ps of slew at SS once routed (run 13d), above every register pin. Each driver of a bank gate's clock input is sized to BUFx16f.
-set root_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set resized 0
-foreach inst [$block getInsts] {
-  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] && [$driver getMaster] ne $root_buffer} {
-      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells [$root_buffer getName]] 0]
-      incr resized
-      utl::info FLW 764 "clock tree: [$driver getName], driver of [$inst getName], sized to [$root_buffer getName]"
-    }
-  }
-}
-estimate_parasitics -placement
-utl::info FLW 765 "clock tree: $resized bank gate root drivers sized up"
-
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree exists, so every port delay is referred to the mean clock arrival at the registers.
 set ::clock_tree_built 1
