@@ -309,8 +309,9 @@ cover the two methods that the plan did not name.
        FF. The repair margin stays at 20 ps, from the 1% tail (-10.2 ps) of
        the estimated-to-routed hold difference at FF.
      - The timing checks of ``make signoff``. On the routed database ahead of
-       the ECO the check fails with 19 endpoints below 10 ps (run 13). The
-       tail is measured in run 13.
+       the ECO the check fails with 19 endpoints below 10 ps (run 13). Runs
+       14a and 14b: no endpoint below 10 ps in either mode at SS or FF. The
+       tail is measured in runs 13 and 14a.
    * - 25
      - An earlier macro clock gains hold at FF but costs about 1.75 times as
        much setup at SS, and the macro clock gate's enable check loses as
@@ -321,8 +322,9 @@ cover the two methods that the plan did not name.
        and a tap is kept only where inputs and enable keep 60 ps of setup on
        the estimate. Moving the read clocks took hold from the write data
        pins (attempt 13b) and was dropped.
-     - Run 13's macro clock table and attempt 13b; ``make hold-causes`` on
-       the record run gives each macro's slacks after routing.
+     - Run 13's macro clock table and attempt 13b. ``make hold-causes`` on
+       run 14a: the moved macros keep 174 to 348 ps of setup on their inputs
+       and 83 ps or more at their enables at SS.
    * - 26
      - The census counted only cells named as hold buffers, so delay moved
        into the clock tree, or cells named by a new script, would escape the
@@ -331,7 +333,8 @@ cover the two methods that the plan did not name.
      - ``make hold-buffers`` also counts the clock tree's buffers and dummy
        loads against release 1.0's 605 and 214, and every HB delay cell not
        named as a hold buffer, and adds them to the cells charged to hold.
-     - ``make hold-buffers`` on the record run.
+     - ``make hold-buffers`` on run 14a: 1,830 hold buffers, and 605 tree
+       buffers and 219 dummy loads, as in release 1.0.
    * - 27
      - A tree with less insertion can pass the typical-corner slew check
        while slew at SS worsens and the port registers move from the mean
@@ -340,8 +343,11 @@ cover the two methods that the plan did not name.
      - The tree builder's settings are unchanged in this release. The clock
        tree check prints the port registers' offsets from the mean arrival at
        each corner beside the clock pin slew.
-     - The clock tree check at SS, TT and FF and sign-off's port skew on the
-       record run.
+     - The clock tree check at SS, TT and FF and sign-off's port skew. In
+       run 14b the port registers lie within -5.1 to +11.3 ps of the mean
+       at SS, and sign-off's clocks check passes, but the clock pin slew at
+       SS and TT (75.1 and 48.0 ps at a dummy load) is over release 1.0's
+       and stays open.
    * - 28
      - Ordering the chains again after the tree can move a chain's first or
        last flop away from the west pins (scan_in hold at FF is 12.3 ps), and
@@ -351,20 +357,24 @@ cover the two methods that the plan did not name.
        neighbours and its synchronizer pairs. Only the flops between them are
        ordered again.
      - The scan chain check and the scan shift simulation of ``make
-       signoff`` and shift-mode hold at FF on the record run. On run 13's
-       attempts the chain ends and members were compared with the placed
-       chains and were equal.
+       signoff``, and shift-mode hold at FF (+10.2 ps in run 14b). On run
+       13's attempts the chain ends and members were compared with the
+       placed chains and were equal. The shift simulation first failed on a
+       zero-delay race at hops between branches (run 14) and now gives the
+       flops 10 ps of clock-to-output.
    * - 29
      - The HB delay cells are slower at SS as well, so a hold repair with
        them can take setup from paths that share the buffered net.
      - medium
      - The repair keeps its setup margin when it inserts any buffer, and the
        setup repair runs first at each stage.
-     - Setup at SS in both modes on the record run.
+     - Setup at SS in both modes: +9.3 ps (func) and +238.9 ps (shift) in
+       run 14b, against +19.9 ps and +238.9 ps in release 1.0.
    * - 30
      - Ordering chains by clock branch and leaf net lengthens the scan wires,
        since each branch is swept across the chain's band.
      - low
      - Accepted. Each branch adds one sweep of about 200 um a chain.
        Global route showed no overflow (attempt 13d).
-     - Global route and detailed route of the record run.
+     - Run 14b: no overflow at global route, wire length 254,695 um against
+       247,811 um, routing clean at sign-off.

@@ -44,7 +44,7 @@ read paths, "ena" the setup slack of its clock gate's enable::
 
 The three other read clocks read like g_quarter[0]'s. The macro clock gates
 hang on the ungated branch behind its eight delay buffers. At FF the macros
-see the clock 10 to 25 ps after the registers that feed them (early
+see the clock 3 to 26 ps after the registers that feed them (early
 arrivals), and their hold check, late capture against early launch, 40 to
 60 ps after. Each of their inputs needs 50 ps of hold (the fakeram
 Liberty). The write inputs of

@@ -170,3 +170,30 @@ reached.
      - 0
      - -
      - 11,475 (53%)
+   * - 14a (13d routed, Vt stage, ECO, own checks)
+     - 6dfc235 (working copy)
+     - recovered database, own checks pass but the scan shift simulation (zero-delay race, fixed in 06c126d)
+     - +9.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 11,475 (53.1%)
+   * - 14b (clean checkout, make signoff SIGNOFF_ARGS=--record)
+     - 6dfc235
+     - sign-off, SIGNOFF PASS (27 checks, lock not compared), own checks as 14a, runs/signoff.csv renewed
+     - +9.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 11,475 (53.1%)
+   * - 14c (bank gate root sizing)
+     - a5aac6a (working copy)
+     - Vt stage, stopped in the ECO; 11 pins over the slew limit, clk skew 66.8 ps at SS
+     - +9.9 (before the Vt stage)
+     - 0
+     - +13.8 (SS)
+     - 0
+     - -
+     - -

@@ -91,6 +91,49 @@ internal setup and hold exactly as the block alone. Open at the release:
   timing (runs/12_release.rst). They are the first candidate for area and
   power recovery.
 
+## Hold-buffer recovery (release 1.1, in progress)
+
+Release 1.0 carries 5,637 hold buffers. Run 13 (runs/13_hold_causes.rst)
+measured where they come from on a rebuild of release 1.0 and tried four
+changes at the clock tree stage. Three are in the flow:
+
+- The HB delay cells are free for hold repair from the clock tree on.
+  HB4xp67 gives about 34 ps at FF for 1.4 times the area of a BUFx2, which
+  gives 13.
+- The scan chains are ordered again after the tree, by clock branch and
+  leaf net, with each chain's first and last flops, lockup latch and
+  synchronizer pairs kept (`flow/scan_restitch.tcl`).
+- The clock gates of the three single-port macros move up the ungated
+  branch to an earlier tap, where the macros' inputs and gate enables keep
+  their setup (`flow/macro_clocks.tcl`). The segment table's clocks stay,
+  since its write data arrives late from the solver and its read data
+  reaches its write pins within the cycle.
+
+The hold repair margin stays at 20 ps: 1% of endpoints lose 10.2 ps or more
+of hold between the estimated and the routed wires at FF. The final timing
+check now fails on any endpoint other than a port below 10 ps of hold
+slack, in both modes at SS and FF.
+
+Run 14 (runs/14_recovery_routed.rst) routed the result. A clean checkout of
+6dfc235, the present flow, gave SIGNOFF PASS with 1,830 hold buffers (3.6%
+of 50,425 placed cells, against 5,637 of 54,234), no ECO buffer, every
+endpoint at 10 ps of hold or more, and 7.91 mW in the cells on the
+workload (release 1.0: about 8.0 mW). Its `--record` run renewed
+runs/signoff.csv. The scan shift simulation failed there on a zero-delay
+race that the new chain order exposed; it now gives the flop models 10 ps
+of clock-to-output and passes. Two bars keep release 1.1 back:
+
+- Clock pin slew at SS and TT is 75.1 and 48.0 ps at the dummy load
+  clkload0, against 65.4 and 41.6 ps in release 1.0. Its net carries the
+  pass-one and solve clock gates and the delay chain's root, and was routed
+  longer through the west end, where the reordered chains turn. Sizing up
+  its driver (attempt 14c) unbalanced the branches and was taken out.
+- Cell leakage is 221.1 and 29.3 uW at SS and TT, against 221.0 and 28.8 uW,
+  because the Vt stage kept a few more SLVT cells (3.8% against 3.4%) with
+  setup at +9.3 ps in place of +19.9 ps.
+
+Release 1.0 stays the release, buildable from a31dd83.
+
 ## RTL freeze
 
 The RTL is frozen at commit a737f6a, after the registered segment-table read
@@ -114,10 +157,18 @@ review or a failing test, given in its commit message.
 - The clock tree holds 10 balance buffers on axil_clk and six delay buffers on
   clk's ungated branch, about 400 ps of insertion at SS. The balance is set at
   SS, so at FF axil_clk reaches its registers about 20 ps after clk.
-- Hold at FF is the thinnest margin, +10.4 ps on a scan input that func mode
-  also times. The hold ECO buffers every endpoint below 10 ps. This margin
-  is a chosen one. The view read-back of `make views` measures how hold
-  inside the block reads at a one-instance top against the block alone.
+- Hold at FF is the thinnest margin, +10.2 ps in run 14. The hold ECO
+  buffers every endpoint below 10 ps, and the final timing check fails on
+  any endpoint other than a port below it. This margin is a chosen one. The
+  view read-back of `make views` measures how hold inside the block reads at
+  a one-instance top against the block alone.
+- The scan shift simulation runs on cell models without delays, with
+  10 ps of clock-to-output added to the flops, so it checks the chains'
+  order and polarity, not their hold, which rests on timing alone.
+- The global route and detailed route databases differ from build to build
+  of the same inputs, while their DEF (placement, netlist, wiring) and the
+  routing guides are byte for byte the same (run 14). What differs was not
+  found.
 - The Liberty views time func mode only, because each output's two arcs are
   conditional on scan_en low.
 - The hold ECO's detailed route walks the whole die however few nets changed
@@ -158,20 +209,24 @@ lock,design,bench,coverage,mutants`, the bank clock-gate check, the flow through
 floorplan, Vt-mix and placement timing checks, and `signoff run --early` on the
 placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about 75
-minutes of flow on 8 cores), runs the Vt stage and the hold ECO (`make
-recover`, about 35 minutes), then runs `signoff run signoff/dru.toml` on the
-recovered database (about 20 minutes) and the project's own checks
-(floorplan, scan chains, Vt mix, clock tree, timing per mode and corner,
-four-state reset simulation, scan shift simulation, about 45 minutes), and
-fails at the end if any failed. Each own check has been seen to fail on a
+`make signoff` rebuilds every stage from a clean checkout to GDS, runs the
+Vt stage and the hold ECO (`make recover`), then runs `signoff run
+signoff/dru.toml` on the recovered database and the project's own checks
+(floorplan, scan chains, Vt mix, clock tree, timing and hold margin per
+mode and corner, four-state reset simulation, scan shift simulation), and
+fails at the end if any failed. In run 14b, at NUM_CORES = 8 on a 15-core
+machine that also ran a second build, the flow to GDS took 62 minutes
+(detailed route 28), sign-off 20 minutes, and the whole target 2 hours
+10 minutes; a hold ECO that has buffers to route adds 25 to 55 minutes. Each own check has been seen to fail on a
 bad input (runs/own_checks_on_bad_inputs.rst). `make signoff-base` judges the routed
 database ahead of the Vt stage. `make signoff SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. sign-off refuses `--release` and `--record` in one run, so a
 release runs `SIGNOFF_ARGS=--release` against the recorded figures.
 `make views` writes the hand-off views and reads them back (see the release
 section). `make clock-gates` runs the bench with the bank clock-gate checker
-bound in (also part of `make ci`), and `make hold-buffers` counts the hold
-buffers of the recovered database. Stage targets: `make synth`, `floorplan`,
+bound in (also part of `make ci`), `make hold-buffers` counts the hold
+buffers and clock tree cells of the recovered database, and `make
+hold-causes` measures the macro clocks, the scan and functional hops by
+clock branch, and the estimated against the routed hold slack. Stage targets: `make synth`, `floorplan`,
 `place`, `cts`, `route`, `finish`. Build results go under build/, which may
 be a link to a cache folder.
