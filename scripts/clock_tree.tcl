@@ -117,7 +117,7 @@ while {[llength $pending]} {
     set inst [$iterm getInst]
     set cell [[$inst getMaster] getName]
     dict set on_tree "[$inst getName]/[[$iterm getMTerm] getName]" 1
-    if {[regexp {^(BUF|INV|ICG)} $cell] && [[$iterm getMTerm] getName] in {A CLK}} {
+    if {[regexp {^(BUF|INV|CKINV|ICG)} $cell] && [[$iterm getMTerm] getName] in {A CLK}} {
       set drives 0
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -151,7 +151,7 @@ foreach pin [get_pins -hierarchical *] {
   }
   incr measured
   set slew [get_property $pin slew_max]
-  if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+  if {[regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
     if {$slew > $worst_tree_slew} {
       set worst_tree_slew $slew
       set worst_tree_pin [get_full_name $pin]
