@@ -345,9 +345,10 @@ cover the two methods that the plan did not name.
        each corner beside the clock pin slew.
      - The clock tree check at SS, TT and FF and sign-off's port skew. In
        run 14b the port registers lie within -5.1 to +11.3 ps of the mean
-       at SS, and sign-off's clocks check passes, but the clock pin slew at
-       SS and TT (75.1 and 48.0 ps at a dummy load) is over release 1.0's
-       and stays open.
+       at SS, and sign-off's clocks check passes. The clock tree check had
+       judged five dummy loads as clock pins; corrected, register, latch and
+       macro clock pins read 46.4, 35.6 and 33.9 ps at SS, TT and FF in run
+       14b, against 52.8, 40.7 and 37.5 ps on rebuilt release 1.0.
    * - 28
      - Ordering the chains again after the tree can move a chain's first or
        last flop away from the west pins (scan_in hold at FF is 12.3 ps), and

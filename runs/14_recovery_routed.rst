@@ -208,12 +208,34 @@ BUFx10) left 11 pins over the 320 ps slew limit that the Vt stage could not
 mend. The build was stopped in the ECO and the sizing taken out again
 (commit 01387e7). The flow of main is 14b's.
 
+Clock tree check corrected
+--------------------------
+
+The clock tree check's rule is that register, latch and macro clock pins
+are judged and tree pins are reported beside them. It took a cell for a
+tree cell by the prefixes BUF, INV and ICG, so the tree builder's five
+CKINVDCx14 dummy loads counted as clock pins (and the dummy-load count was
+214 of 219). With CKINV added, the check read on the same databases::
+
+   rebuilt release 1.0, ahead of the Vt stage
+   clock pin slew at slow: worst 52.8 ps at segment.solver.label_word[50]$_DFF_P_/CLK
+   clock pin slew at typical: worst 40.7 ps at segment.solver.label_word[50]$_DFF_P_/CLK
+   clock pin slew at fast: worst 37.5 ps at axil_reset_sync.stage1_n$_DFF_P_/CLK
+   run 14b, recovered
+   clock pin slew at slow: worst 46.4 ps at segment.solver.label_word[50]$_DFF_P_/CLK
+   clock pin slew at typical: worst 35.6 ps at axil_reset_sync.stage1_n$_DFF_P_/CLK
+   clock pin slew at fast: worst 33.9 ps at axil_reset_sync.stage1_n$_DFF_P_/CLK
+
+The typical figures equal sign-off's own (40.7 ps in release 1.0, 35.6 ps
+in 14b). The worst tree pin is the solve gate's clock input, 92.3 and
+98.2 ps at SS. Release 1.0's recovered database was not measured again,
+since its rebuild was stopped in the ECO.
+
 Not done
 --------
 
-- The clock pin slew at SS and TT is over release 1.0's at the dummy load
-  clkload0, and the cell leakage at SS and TT is 0.1 and 0.5 uW over
-  release 1.0's. Both stop release 1.1.
+- The cell leakage at SS and TT is 0.1 and 0.5 uW over release 1.0's,
+  which stops release 1.1.
 - The macro clock tap and scan order were judged on one placement only.
 - Release 1.1's views, integration notes and read-back were not made.
 

@@ -121,16 +121,21 @@ endpoint at 10 ps of hold or more, and 7.91 mW in the cells on the
 workload (release 1.0: about 8.0 mW). Its `--record` run renewed
 runs/signoff.csv. The scan shift simulation failed there on a zero-delay
 race that the new chain order exposed; it now gives the flop models 10 ps
-of clock-to-output and passes. Two bars keep release 1.1 back:
+of clock-to-output and passes.
 
-- Clock pin slew at SS and TT is 75.1 and 48.0 ps at the dummy load
-  clkload0, against 65.4 and 41.6 ps in release 1.0. Its net carries the
-  pass-one and solve clock gates and the delay chain's root, and was routed
-  longer through the west end, where the reordered chains turn. Sizing up
-  its driver (attempt 14c) unbalanced the branches and was taken out.
-- Cell leakage is 221.1 and 29.3 uW at SS and TT, against 221.0 and 28.8 uW,
-  because the Vt stage kept a few more SLVT cells (3.8% against 3.4%) with
-  setup at +9.3 ps in place of +19.9 ps.
+The clock tree check judged five dummy loads (CKINVDCx14) as register clock
+pins, against its own rule, and release 1.0's clock pin slew of 65.4, 41.6
+and 37.5 ps at SS, TT and FF came partly from one of them. Corrected
+(commit after run 14), it reads 52.8, 40.7 and 37.5 ps on rebuilt release
+1.0 ahead of the Vt stage and 46.4, 35.6 and 33.9 ps on run 14b. The dummy
+load itself, clkload0, went from 66.5 to 75.1 ps at SS, because its net was
+routed longer through the west end, where the reordered chains turn, and
+the solve gate's clock input beside it from 92.3 to 98.2 ps. Sizing up that
+net's driver (attempt 14c) unbalanced the branches and was taken out.
+
+What keeps release 1.1 back is the cell leakage: 221.1 and 29.3 uW at SS
+and TT, against 221.0 and 28.8 uW, because the Vt stage kept a few more
+SLVT cells (3.8% against 3.4%) with setup at +9.3 ps in place of +19.9 ps.
 
 Release 1.0 stays the release, buildable from a31dd83.
 
