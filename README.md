@@ -126,7 +126,7 @@ of clock-to-output and passes.
 The clock tree check judged five dummy loads (CKINVDCx14) as register clock
 pins, against its own rule, and release 1.0's clock pin slew of 65.4, 41.6
 and 37.5 ps at SS, TT and FF came partly from one of them. Corrected
-(commit after run 14), it reads 52.8, 40.7 and 37.5 ps on rebuilt release
+(commit f4a71bf), it reads 52.8, 40.7 and 37.5 ps on rebuilt release
 1.0 ahead of the Vt stage and 46.4, 35.6 and 33.9 ps on run 14b. The dummy
 load itself, clkload0, went from 66.5 to 75.1 ps at SS, because its net was
 routed longer through the west end, where the reordered chains turn, and
