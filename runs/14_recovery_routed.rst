@@ -208,6 +208,38 @@ BUFx10) left 11 pins over the 320 ps slew limit that the Vt stage could not
 mend. The build was stopped in the ECO and the sizing taken out again
 (commit 01387e7). The flow of main is 14b's.
 
+Worst paths
+-----------
+
+``scripts/worst_paths.tcl`` on 14b's recovered database, func mode. The
+clock arrivals are the launch and capture pins' as each check uses them
+(late launch and early capture for setup, the reverse for hold), with the
+derates::
+
+   func slow setup: start, end, slack, launch and capture clock arrival (ps), start and end (um)
+     front.labeler.top_label[0]$_DFFE_PP_/QN -> front.labeler.root_top[1]$_DFFE_PP_/D  9.3  438.4 / 357.6  (79, 35) -> (74, 37)
+     front.labeler.top_label[0]$_DFFE_PP_/QN -> front.labeler.root_top[0]$_DFFE_PP_/D  11.1  438.4 / 357.6  (79, 35) -> (75, 38)
+     segment.solver.entry[92]$_DFFE_PP_/QN -> segment.g_quarter[1].macro.macro/wdata_in[38]  18.0  466.4 / 394.8  (113, 65) -> (123, 88)
+     front.lr_check.right_column[7]$_DFFE_PP_/QN -> front.lr_check.read_addr[7]$_DFFE_PP_/D  18.4  440.4 / 362.0  (31, 17) -> (26, 34)
+     segment.moments.add_from_history$_DFF_P_/QN -> segment.moments.wr_data[244]$_DFF_P_/D  18.8  440.4 / 364.6  (98, 61) -> (133, 57)
+
+   func fast hold: start, end, slack, launch and capture clock arrival (ps), start and end (um)
+     ctrl.filled[13]$_SDFFE_PP0P_/QN -> regs.s_axil_rdata[13]$_SDFFCE_PN0P_/D  10.2  221.7 / 265.5  (158, 5) -> (180, 3)
+     plane_eval.s6_ax1[13]$_DFFE_PP_/QN -> segment.solver.label_word[52]$_DFF_P_/SI  10.7  203.7 / 270.8  (55, 85) -> (112, 84)
+     plane_eval.s6_ax1[12]$_DFFE_PP_/QN -> segment.solver.label_word[25]$_DFF_P_/SI  11.1  205.8 / 271.7  (55, 82) -> (99, 72)
+     ctrl.stripes[12]$_SDFFE_PP0P_/QN -> regs.s_axil_rdata[12]$_SDFFCE_PN0P_/D  13.2  213.3 / 263.6  (103, 6) -> (169, 4)
+     front.lr_check.read_addr[6]$_DFFE_PP_/QN -> front.row_b.macro/addr_in[6]  15.4  207.2 / 229.3  (26, 30) -> (11, 40)
+
+The worst setup path is the labeler's one-cycle loop, from top_label to
+root_top, two registers 5 um apart west of the centre, in the south half. The
+capture clock reaches root_top 81 ps before the launch clock reaches
+top_label at SS, late against early. Both sit on the pass-one branch but
+on different leaves (clknet_leaf_127_clk_pass1 and 128). Next to try: put the loop's registers on one leaf
+net, or move root_top's leaf to a later tap of its branch, which would give
+the loop most of that skew. The hold list holds two long scan hops where a
+branch sweep ends (plane_eval to the solver, 58 and 54 um), and the
+AXI4-Lite read data from ctrl.
+
 Clock tree check corrected
 --------------------------
 
