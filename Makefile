@@ -1,4 +1,5 @@
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES    ?= 8
 FLOW_VARIANT ?= base
 WORK_HOME    := $(CURDIR)/build
