@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
   lappend candidates [list $inst $twin $outputs [get_property $outputs slack_max]]
 }
 
-set setup_margin 20.0
+# A swap keeps 15 ps of setup on the paths through the cell. Sign-off's setup slack matched the flow's within 0.1 ps in run 14b, and at 20 ps the stage kept enough SLVT cells to leave the leakage above release 1.0's.
+set setup_margin 15.0
 set recovered 0
 set kept 0
 foreach candidate [lsort -real -decreasing -index 3 $candidates] {
