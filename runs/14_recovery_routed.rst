@@ -263,11 +263,33 @@ in 14b). The worst tree pin is the solve gate's clock input, 92.3 and
 98.2 ps at SS. Release 1.0's recovered database was not measured again,
 since its rebuild was stopped in the ECO.
 
+14d: Vt stage at 15 ps
+----------------------
+
+The Vt stage swaps a cell back to RVT while the paths through it keep 20 ps
+of setup. 14b's worst path held +9.3 ps before the stage, and sign-off read
+setup within 0.1 ps of the flow (9.278 against 9.3 ps). The stage was run
+again on 14b's routed database with 15 ps (commit 90a37ae)::
+
+   [INFO FLW-0772] Vt recovery: 6373 LVT and SLVT cells, 4378 moved to RVT, 1558 kept
+   [INFO FLW-0775] Vt stage: 1 drivers to SLVT; 0 setup and 0 hold endpoints miss, 0 pins over the slew limit
+
+   corner       cells (uW)
+   slow              214.2
+   typical            28.2
+   fast               19.1
+   timing func slow: setup WNS 9.3 ps TNS 0.0 ps (0 endpoints), hold WNS 41.4 ps TNS 0.0 ps (0 endpoints)
+
+against 221.1, 29.3 and 19.8 uW with 20 ps. That is below release 1.0's
+221.0 and 28.8 uW. Only the stage's own database was timed and measured;
+``make signoff SIGNOFF_ARGS=--record`` on 14b's build with the new stage was
+started and had not finished when this record was written.
+
 Not done
 --------
 
-- The cell leakage at SS and TT is 0.1 and 0.5 uW over release 1.0's,
-  which stops release 1.1.
+- The full sign-off of the 15 ps Vt stage (14d) and a record run for it:
+  runs/signoff.csv holds 14b's figures.
 - The macro clock tap and scan order were judged on one placement only.
 - Release 1.1's views, integration notes and read-back were not made.
 

@@ -197,3 +197,12 @@ reached.
      - 0
      - -
      - -
+   * - 14d (Vt stage at 15 ps on 14b's routed database)
+     - 90a37ae (Vt stage only)
+     - Vt stage; make signoff started, not finished at the time of writing
+     - +9.3
+     - 0
+     - +41.4 (SS)
+     - 0
+     - 0
+     - 11,475 (53.1%)

@@ -133,9 +133,14 @@ routed longer through the west end, where the reordered chains turn, and
 the solve gate's clock input beside it from 92.3 to 98.2 ps. Sizing up that
 net's driver (attempt 14c) unbalanced the branches and was taken out.
 
-What keeps release 1.1 back is the cell leakage: 221.1 and 29.3 uW at SS
-and TT, against 221.0 and 28.8 uW, because the Vt stage kept a few more
+Run 14b's cell leakage was 221.1 and 29.3 uW at SS and TT, against 221.0
+and 28.8 uW, because the Vt stage, keeping 20 ps of setup, kept a few more
 SLVT cells (3.8% against 3.4%) with setup at +9.3 ps in place of +19.9 ps.
+The stage now keeps 15 ps (commit 90a37ae). Run again on 14b's routed
+database it gives 214.2 and 28.2 uW with setup still at +9.3 ps (run 14d).
+A full `make signoff` with it had not finished when this was written, and
+runs/signoff.csv still holds 14b's figures, so release 1.1 waits for that
+run, a new `--record` run and the release run.
 
 Release 1.0 stays the release, buildable from a31dd83.
 
