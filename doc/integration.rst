@@ -37,7 +37,8 @@ The clock trees inside the block start at the west-edge pins, each behind a
 BUFx12f beside its pin. axil_clk has no clock gate, so buffers behind its pin
 buffer bring its mean register arrival to clk's at SS. The mean insertion
 delay at the registers, which the chip-level tree must balance against, was
-measured by the project's clock tree script on the layout of run 11:
+measured by the project's clock tree script on the layout of release 1.1
+(run 15):
 
 .. list-table::
    :header-rows: 1
@@ -47,19 +48,19 @@ measured by the project's clock tree script on the layout of run 11:
      - TT
      - FF
    * - clk
-     - 406 ps
-     - 295 ps
-     - 232 ps
+     - 411 ps
+     - 298 ps
+     - 234 ps
    * - axil_clk
-     - 433 ps
-     - 318 ps
-     - 249 ps
+     - 431 ps
+     - 315 ps
+     - 247 ps
 
 The port budgets count from one register of each clock, the one whose
 arrival lies nearest the mean. The chip's registers at the stream and
 AXI4-Lite ports must be timed as if clocked at that register's arrival, late
 for setup and early for hold, in both directions. Its arrivals on the
-layouts of runs 11 and 12, with the 5% derates, were:
+layout of release 1.1 (run 15), with the 5% derates, are:
 
 .. list-table::
    :header-rows: 1
@@ -70,20 +71,20 @@ layouts of runs 11 and 12, with the 5% derates, were:
      - Late
    * - clk
      - SS
-     - 369 ps
-     - 444 ps
+     - 374 ps
+     - 449 ps
    * - clk
      - FF
-     - 212 ps
-     - 252 ps
+     - 216 ps
+     - 251 ps
    * - axil_clk
      - SS
-     - 402 ps
-     - 465 ps
+     - 400 ps
+     - 462 ps
    * - axil_clk
      - FF
-     - 232 ps
-     - 267 ps
+     - 230 ps
+     - 264 ps
 
 Resets
 ------
@@ -240,8 +241,8 @@ where a port that the block times has no path through the Liberty, where a
 LEF pin differs from the layout's, or where the table above differs from the
 layout by more than 1 ps.
 
-On the release layout (run 12) every abstract row lies within 1.9 ps of the
-block's own slack, and the flat top's internal slack equals the block's:
+On the layout of release 1.1 (run 15) every abstract row lies within 1.9 ps of
+the block's own slack, and the flat top's internal slack equals the block's:
 
 .. list-table::
    :header-rows: 1
@@ -255,171 +256,171 @@ block's own slack, and the flat top's internal slack equals the block's:
    * - SS
      - stream in
      - setup
-     - 24.7
-     - 26.6
-     - 24.1
+     - 17.0
+     - 18.8
+     - 16.6
    * - SS
      - stream in
      - hold
-     - 65.8
+     - 61.1
+     - 62.6
+     - 56.7
+   * - SS
+     - stream out
+     - setup
+     - 212.2
+     - 213.4
+     - 218.0
+   * - SS
+     - stream out
+     - hold
+     - 143.4
+     - 144.5
+     - 139.8
+   * - SS
+     - axil in
+     - setup
+     - 23.3
+     - 25.2
+     - 22.7
+   * - SS
+     - axil in
+     - hold
      - 65.9
-     - 65.7
-   * - SS
-     - stream out
-     - setup
-     - 207.9
-     - 209.5
-     - 214.1
-   * - SS
-     - stream out
-     - hold
-     - 150.1
-     - 151.8
-     - 147.0
-   * - SS
-     - axil in
-     - setup
-     - 99.3
-     - 100.8
-     - 99.0
-   * - SS
-     - axil in
-     - hold
-     - 58.1
-     - 58.5
-     - 51.6
+     - 66.8
+     - 66.7
    * - SS
      - axil out
      - setup
-     - 733.5
-     - 734.5
-     - 737.4
+     - 700.4
+     - 701.0
+     - 704.0
    * - SS
      - axil out
      - hold
-     - 133.1
-     - 134.9
-     - 130.8
+     - 133.7
+     - 135.2
+     - 131.1
    * - SS
      - scan in
      - setup
-     - 197.7
-     - 199.4
-     - 196.8
+     - 133.7
+     - 135.5
+     - 132.8
    * - SS
      - scan in
      - hold
-     - 18.2
-     - 18.2
-     - 18.7
+     - 56.5
+     - 57.8
+     - 57.6
    * - SS
      - scan out
      - setup
-     - 249.5
-     - 250.4
-     - 253.5
+     - 244.7
+     - 245.5
+     - 248.5
    * - SS
      - scan out
      - hold
-     - 110.8
-     - 112.6
-     - 107.9
+     - 112.9
+     - 114.1
+     - 109.4
    * - SS
      - internal
      - setup
-     - 19.9
+     - 9.3
      - -
-     - 19.9
+     - 9.3
    * - SS
      - internal
      - hold
-     - 31.8
+     - 41.4
      - -
-     - 31.8
+     - 41.4
    * - FF
      - stream in
      - setup
-     - 279.1
-     - 279.6
-     - 278.6
+     - 259.0
+     - 259.7
+     - 258.7
    * - FF
      - stream in
      - hold
-     - 18.0
-     - 18.5
      - 17.5
+     - 17.4
+     - 15.3
    * - FF
      - stream out
      - setup
-     - 378.8
-     - 380.3
-     - 382.5
+     - 377.3
+     - 378.5
+     - 380.7
    * - FF
      - stream out
      - hold
-     - 64.6
-     - 64.5
-     - 62.3
+     - 58.5
+     - 59.4
+     - 57.1
    * - FF
      - axil in
      - setup
-     - 546.6
-     - 547.0
-     - 545.9
+     - 518.4
+     - 519.5
+     - 518.4
    * - FF
      - axil in
      - hold
-     - 19.5
-     - 20.1
-     - 17.1
+     - 22.2
+     - 23.0
+     - 23.0
    * - FF
      - axil out
      - setup
-     - 865.1
-     - 866.1
-     - 867.5
+     - 850.5
+     - 850.8
+     - 852.3
    * - FF
      - axil out
      - hold
-     - 58.7
-     - 58.8
-     - 56.9
+     - 59.1
+     - 59.0
+     - 57.1
    * - FF
      - scan in
      - setup
-     - 392.3
-     - 392.8
-     - 391.8
+     - 367.9
+     - 368.6
+     - 367.4
    * - FF
      - scan in
      - hold
-     - 12.3
-     - 12.7
-     - 13.0
+     - 20.9
+     - 20.7
+     - 20.8
    * - FF
      - scan out
      - setup
-     - 391.4
-     - 392.2
-     - 393.8
+     - 390.4
+     - 391.0
+     - 392.6
    * - FF
      - scan out
      - hold
-     - 51.6
-     - 51.6
-     - 49.4
+     - 50.1
+     - 50.9
+     - 48.7
    * - FF
      - internal
      - setup
-     - 407.9
+     - 396.7
      - -
-     - 407.9
+     - 396.7
    * - FF
      - internal
      - hold
-     - 10.4
+     - 10.2
      - -
-     - 10.4
+     - 10.2
 
 The flat form's boundary rows are listed but not judged. sta reads the SPEF
 below the instance and leaves the nets between the top's drivers and the

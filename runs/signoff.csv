@@ -8,7 +8,7 @@ dru,exceptions,10
 dru,hold_slack_ns,0.010184
 dru,max_delays_ns,0.3
 dru,period_ns,1
-dru,power_mw,43.5865
+dru,power_mw,43.584
 dru,setup_slack_ns,0.009278
 dru,synth_cells,49128
 dru,timed_endpoints,31144
