@@ -285,8 +285,8 @@ Hold-buffer recovery
 
 The plan to recover the hold buffers of release 1.0 at the same outline,
 margins and testbench was read once against the budgets and limits, on
-release 1.0's records. Five faults were shown (rows 24 to 28). Rows 29 and 30
-cover the two methods that the plan did not name.
+release 1.0's records. Five faults were shown (rows 24 to 28). Rows 29 to 31
+cover the three methods that the plan did not name.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +310,9 @@ cover the two methods that the plan did not name.
        the estimated-to-routed hold difference at FF.
      - The timing checks of ``make signoff``. On the routed database ahead of
        the ECO the check fails with 19 endpoints below 10 ps (run 13). Runs
-       14a and 14b: no endpoint below 10 ps in either mode at SS or FF. The
-       tail is measured in runs 13 and 14a.
+       14b and 15b (release 1.1): no endpoint below 10 ps in either mode at
+       SS or FF, and the ECO adds no buffer. The tail is measured in runs 13
+       and 14a.
    * - 25
      - An earlier macro clock gains hold at FF but costs about 1.75 times as
        much setup at SS, and the macro clock gate's enable check loses as
@@ -333,8 +334,9 @@ cover the two methods that the plan did not name.
      - ``make hold-buffers`` also counts the clock tree's buffers and dummy
        loads against release 1.0's 605 and 214, and every HB delay cell not
        named as a hold buffer, and adds them to the cells charged to hold.
-     - ``make hold-buffers`` on run 14a: 1,830 hold buffers, and 605 tree
-       buffers and 219 dummy loads, as in release 1.0.
+     - ``make hold-buffers`` on runs 14a and 15b: 1,830 hold buffers, no
+       delay cell by another name, and 605 tree buffers and 219 dummy loads,
+       as in release 1.0.
    * - 27
      - A tree with less insertion can pass the typical-corner slew check
        while slew at SS worsens and the port registers move from the mean
@@ -344,11 +346,12 @@ cover the two methods that the plan did not name.
        tree check prints the port registers' offsets from the mean arrival at
        each corner beside the clock pin slew.
      - The clock tree check at SS, TT and FF and sign-off's port skew. In
-       run 14b the port registers lie within -5.1 to +11.3 ps of the mean
-       at SS, and sign-off's clocks check passes. The clock tree check had
+       runs 14b and 15b the port registers lie within -5.1 to +11.3 ps of
+       the mean at SS and -4.1 to +8.6 ps at FF, and sign-off's clocks check
+       passes (port skew 17.7 ps). The clock tree check had
        judged five dummy loads as clock pins; corrected, register, latch and
-       macro clock pins read 46.4, 35.6 and 33.9 ps at SS, TT and FF in run
-       14b, against 52.8, 40.7 and 37.5 ps on rebuilt release 1.0.
+       macro clock pins read 46.4, 35.6 and 33.9 ps at SS, TT and FF in runs
+       14b and 15b, against 52.8, 40.7 and 37.5 ps on rebuilt release 1.0.
    * - 28
      - Ordering the chains again after the tree can move a chain's first or
        last flop away from the west pins (scan_in hold at FF is 12.3 ps), and
@@ -358,7 +361,8 @@ cover the two methods that the plan did not name.
        neighbours and its synchronizer pairs. Only the flops between them are
        ordered again.
      - The scan chain check and the scan shift simulation of ``make
-       signoff``, and shift-mode hold at FF (+10.2 ps in run 14b). On run
+       signoff``, and shift-mode hold at FF (+10.2 ps in runs 14b and
+       15b). On run
        13's attempts the chain ends and members were compared with the
        placed chains and were equal. The shift simulation first failed on a
        zero-delay race at hops between branches (run 14) and now gives the
@@ -370,12 +374,27 @@ cover the two methods that the plan did not name.
      - The repair keeps its setup margin when it inserts any buffer, and the
        setup repair runs first at each stage.
      - Setup at SS in both modes: +9.3 ps (func) and +238.9 ps (shift) in
-       run 14b, against +19.9 ps and +238.9 ps in release 1.0.
+       runs 14b and 15b, against +19.9 ps and +238.9 ps in release 1.0. At
+       the ports the HB cells cost more: m_axis_result_tready keeps 17.0 ps
+       of setup at SS and the AXI4-Lite inputs 23.3 ps, against 24.7 ps and
+       99.3 ps in release 1.0 (integration notes, Changes in release 1.1).
    * - 30
      - Ordering chains by clock branch and leaf net lengthens the scan wires,
        since each branch is swept across the chain's band.
      - low
      - Accepted. Each branch adds one sweep of about 200 um a chain.
        Global route showed no overflow (attempt 13d).
-     - Run 14b: no overflow at global route, wire length 254,695 um against
-       247,811 um, routing clean at sign-off.
+     - Runs 14b and 15b: no overflow at global route, wire length 254,695 um
+       against 247,811 um, routing clean at sign-off.
+   * - 31
+     - The Vt stage at 15 ps of setup in place of 20 leaves less room between
+       the flow's timing and sign-off's, so a path moved to RVT could miss
+       setup at sign-off.
+     - low
+     - The stage times with the routed parasitics that sign-off reads, and
+       times both corners again after the swaps. Its slack matched
+       sign-off's within 0.1 ps in run 14b.
+     - Runs 14d, 15a and 15b: setup at SS +9.3 ps at sign-off, unchanged by
+       the stage. The next three paths, in the solver, keep 15.1 to 15.3 ps
+       in the worst-path report of run 15a. Leakage 214.2 / 28.2 uW at SS /
+       TT.

@@ -429,3 +429,67 @@ block's pins partly without parasitics, which moves those rows by a few ps.
 Internal hold at the one-instance top reads as in the block alone, so the
 hold ECO's 10 ps above zero is a chosen margin for the chip's own clock
 variation, not an allowance for a measured loss.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the physical design only. The RTL, the constraints, the
+outline, the pins and the macro placement are those of release 1.0, and the
+views have the same files, ports and form. For the chip, the following
+differ (block timing on each release's recovered database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Mean clk insertion at SS / TT / FF
+     - 406 / 295 / 232 ps
+     - 411 / 298 / 234 ps
+   * - Mean axil_clk insertion at SS / TT / FF
+     - 433 / 318 / 249 ps
+     - 431 / 315 / 247 ps
+   * - clk reference register, early / late, SS
+     - 369 / 444 ps
+     - 374 / 449 ps
+   * - clk reference register, early / late, FF
+     - 212 / 252 ps
+     - 216 / 251 ps
+   * - axil_clk reference register, early / late, SS
+     - 402 / 465 ps
+     - 400 / 462 ps
+   * - axil_clk reference register, early / late, FF
+     - 232 / 267 ps
+     - 230 / 264 ps
+   * - Stream input setup slack at SS (m_axis_result_tready)
+     - 24.7 ps
+     - 17.0 ps
+   * - AXI4-Lite input setup slack at SS
+     - 99.3 ps
+     - 23.3 ps
+   * - scan_in hold slack at FF
+     - 12.3 ps
+     - 20.9 ps
+   * - Power on the workload (macros estimated)
+     - 43.68 mW
+     - 43.58 mW
+   * - Standard-cell leakage at SS / TT
+     - 221.0 / 28.8 uW
+     - 214.2 / 28.2 uW
+   * - Placed standard cells, of which hold buffers
+     - 54,234, 5,637
+     - 50,425, 1,830
+
+The chip's tree must balance against the new insertion and count the port
+budgets from the new reference arrivals (Clocks, above). The input setup
+margins at SS are smaller because the hold repair now uses HB delay cells,
+which give about 34 ps at FF but 80 to 100 ps at SS. Each stream and
+AXI4-Lite input that needed hold delay at its pin carries one, and the
+AXI4-Lite write-strobe path to the configuration registers is the worst.
+Both margins are still positive with the budgets of these notes, so a chip
+that keeps to them is unaffected.
+
+The scan chains keep their lengths, first and last flops and lockup
+latches, but the flops between the ends are in a new order, so test
+patterns must be generated again from the 1.1 netlist.

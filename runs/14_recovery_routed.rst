@@ -283,13 +283,15 @@ again on 14b's routed database with 15 ps (commit 90a37ae)::
 against 221.1, 29.3 and 19.8 uW with 20 ps. That is below release 1.0's
 221.0 and 28.8 uW. Only the stage's own database was timed and measured;
 ``make signoff SIGNOFF_ARGS=--record`` on 14b's build with the new stage was
-started and had not finished when this record was written.
+started and had not finished when this record was written. It did not
+finish; run 15a repeated it on a clean clone (runs/15_release.rst).
 
 Not done
 --------
 
 - The full sign-off of the 15 ps Vt stage (14d) and a record run for it:
-  runs/signoff.csv holds 14b's figures.
+  runs/signoff.csv holds 14b's figures. Both were done in run 15.
 - The macro clock tap and scan order were judged on one placement only.
-- Release 1.1's views, integration notes and read-back were not made.
+- Release 1.1's views, integration notes and read-back were not made here
+  (run 15 made them).
 

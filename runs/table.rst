@@ -199,10 +199,28 @@ reached.
      - -
    * - 14d (Vt stage at 15 ps on 14b's routed database)
      - 90a37ae (Vt stage only)
-     - Vt stage; make signoff started, not finished at the time of writing
+     - Vt stage; the make signoff started after it did not finish, and run 15a signed this flow off
      - +9.3
      - 0
      - +41.4 (SS)
+     - 0
+     - 0
+     - 11,475 (53.1%)
+   * - 15a (make signoff SIGNOFF_ARGS=--record, 14b's routed database reused)
+     - 15fd19e
+     - sign-off, SIGNOFF PASS (28 checks, lock compared), own checks pass, runs/signoff.csv renewed
+     - +9.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 11,475 (53.1%)
+   * - 15b (release 1.1, clean checkout, make signoff SIGNOFF_ARGS=--release)
+     - ae83c0b
+     - sign-off at the release bars, SIGNOFF PASS (29 checks, record and goals pass), own checks, views and read-back pass
+     - +9.3
+     - 0
+     - +10.2 (FF)
      - 0
      - 0
      - 11,475 (53.1%)

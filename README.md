@@ -9,38 +9,46 @@ three AXI4-Stream ports and an AXI4-Lite register interface.
 
 ![Routed layout, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey; fill dark](doc/images/routed.png)
 
-The picture (`make picture`) is the recovered layout of run 11, which run 12
-repeated figure for figure. Release 1.0 (below) was built by run 12 from a
-clean checkout: the flow took the block to GDS, moved cells back to RVT where
-setup allowed and raised the last thin hold paths with 20 routed RVT
-buffers. `signoff run signoff/dru.toml --release` gives **SIGNOFF PASS** on
-the result, and the project's own checks (floorplan, scan chains, Vt mix,
-clock tree, timing per mode and corner, four-state reset simulation, scan
-shift simulation, clock gates, view read-back) all pass. signoff/pending is
-empty.
+The picture (`make picture`) is the recovered layout of release 1.1 (run
+15b). Release 1.1 (below) was built by run 15b from a clean checkout: the
+flow took the block to GDS, moved cells back to RVT where setup allowed, and
+the hold ECO found no endpoint below 10 ps of hold slack.
+`signoff run signoff/dru.toml --release` gives **SIGNOFF PASS** on the
+result, and the project's own checks (floorplan, scan chains, Vt mix, clock
+tree, timing and hold margin per mode and corner, four-state reset
+simulation, scan shift simulation, clock gates, view read-back) all pass.
+signoff/pending is empty.
 
 ## Targets and results
 
-Recovered database of run 12 (release 1.0) unless noted. Figures that involve the SRAM
-macros rest on their typical-only Liberty and are estimates.
+Recovered databases of run 15b (release 1.1) and run 12 (release 1.0).
+Figures that involve the SRAM macros rest on their typical-only Liberty and
+are estimates.
 
-| Target | Requirement | Measured | Source |
-|---|---|---|---|
-| Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel), all 64 labels solved as full planes | testbench `+test=workload`, frozen RTL a737f6a |
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +19.9 ps (func), +238.9 ps (shift) | sign-off, run 12 |
-| Hold at FF and SS | slack ≥ 0 | +10.4 ps (FF), +18.2 ps (SS) | sign-off, run 12 |
-| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 21 ps | sign-off, run 12 |
-| Placed standard cells | about 50,000 | 54,234 (taps, fill and decap excluded) | sign-off, run 12 |
-| Utilization | 54% at RTL freeze | 54.1%; core 208.44 × 103.68 um, die 212.76 × 108.00 um (22,978 um²) | sign-off and own script, run 12 |
-| Clock skew and insertion at SS | (own measurement) | clk 58.5 ps skew, 406 ps mean insertion; axil_clk 65.4 ps, 433 ps | own script, run 12 |
-| Clock slew at register pins, typical | at most 60 ps | 40.7 ps | sign-off, run 12 |
-| SLVT share | at most 35% | 3.4% (6.9% before the Vt stage) | own script, run 12 |
-| RVT share | at least 30% | 96.2% (88.3% before) | own script, run 12 |
-| Static IR drop | at most 3% a rail | 1.67% VDD, 1.52% VSS | sign-off, run 12 |
-| Standard-cell leakage | (recorded; the SLVT cap comes from the standby budget) | 221 uW at SS, 28.8 uW at TT | own script, run 12 |
-| Power on the workload | (recorded) | 43.7 mW, of which macros 35.7 mW (estimate) | sign-off, run 12 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off, run 12 |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS (29 checks, goals and record included), every own check and the view read-back pass | run 12 |
+| Target | Requirement | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel) | 84,426 cycles | testbench `+test=workload`, frozen RTL a737f6a |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +9.3 ps (func), +238.9 ps (shift) | +19.9 ps, +238.9 ps | sign-off |
+| Hold at FF and SS | slack ≥ 0 | +10.2 ps (FF), +41.4 ps (SS) | +10.4 ps, +18.2 ps | sign-off |
+| Hold margin, every endpoint but ports, func and shift, SS and FF | at least 10 ps (chosen margin) | 0 endpoints below | not checked | own script |
+| Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 17.7 ps | met, 21 ps | sign-off |
+| Placed standard cells | about 50,000 | 50,425 (taps, fill and decap excluded) | 54,234 | sign-off |
+| Hold buffers | at most 2,500 (release 1.1) | 1,830 (3.6% of the cells) | 5,637 (10.4%) | `make hold-buffers` |
+| Utilization | 54% at RTL freeze | 53.1%; die 212.76 × 108.00 um (22,978 um²) | 54.1%, same die | sign-off and own script |
+| Clock skew and mean insertion at SS | (own measurement) | clk 43.7 ps, 411 ps; axil_clk 64.0 ps, 431 ps | clk 58.5 ps, 406 ps; axil_clk 65.4 ps, 433 ps | own script |
+| Clock pin slew at SS / TT / FF | no worse than release 1.0 | 46.4 / 35.6 / 33.9 ps | 52.8 / 40.7 / 37.5 ps (rebuilt) | own script |
+| Clock slew at register pins, typical | at most 60 ps | 35.6 ps | 40.7 ps | sign-off |
+| SLVT share | at most 35% | 3.6% | 3.4% | own script |
+| RVT share | at least 30% | 96.0% | 96.2% | own script |
+| Static IR drop | at most 3% a rail | 1.67% VDD, 1.52% VSS | 1.67%, 1.52% | sign-off |
+| Standard-cell leakage, SS / TT | below release 1.0's (release 1.1) | 214.2 / 28.2 uW | 221.0 / 28.8 uW | own script |
+| Power on the workload | below release 1.0's (release 1.1) | 43.58 mW, of which macros 35.68 mW (estimate), cells 7.91 mW | 43.68 mW, macros 35.68 mW | sign-off |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | same | sign-off |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS (29 checks, goals and record included), every own check and the view read-back pass | same (29 checks) | runs 15b and 12 |
+
+Release 1.0's clock pin slew is the corrected clock tree check on a rebuild
+of release 1.0 (run 14). The check had counted five dummy loads as register
+clock pins, and read 65.4, 41.6 and 37.5 ps on release 1.0 itself.
 
 SEG_DEPTH is 64, chosen at the first synthesis (runs/01_first_placement.rst).
 
@@ -49,19 +57,91 @@ of about 50,000 that the requirements give, so the size check's bar of 1.5
 times the plan is loose. Synthesis gives 49,128 cells (sign-off figure
 synth_cells, every cell of the synthesized netlist, in runs/signoff.csv), of
 which 45,223 are neither buffers nor ties (the size check's count, which it
-holds to 1.5 times the plan). Both are from runs 11 and 12, and both are
-within 1.5 times 50,000.
+holds to 1.5 times the plan). Both are within 1.5 times 50,000.
+
+## Release 1.1
+
+Release 1.1 is commit ae83c0b. Run 15b built it from a clean checkout with
+an empty build folder, `make signoff SIGNOFF_ARGS=--release`, and gave
+SIGNOFF PASS with nothing open, the record check within 2% of
+runs/signoff.csv, which run 15a had renewed with `--record` on the same
+flow (runs/15_release.rst). `make views` then built the hand-off views and
+read them back, VIEW READBACK PASS, and `make hold-buffers` counted the
+cells added for hold.
+
+Release 1.1 recovers release 1.0's hold buffers in the physical design
+alone, at the same RTL, constraints, outline, pins and macros. Run 13
+(runs/13_hold_causes.rst) measured the causes on a rebuild of release 1.0,
+and runs 13 and 14 tried the fixes at the clock tree stage and routed them
+(runs/14_recovery_routed.rst). The flow now differs from release 1.0 in
+four places:
+
+- The HB delay cells are free for hold repair from the clock tree on.
+  HB4xp67 gives about 34 ps at FF for 1.4 times the area of a BUFx2, which
+  gives 13.
+- The scan chains are ordered again after the tree, by clock branch and
+  leaf net, with each chain's first and last flops, lockup latch and
+  synchronizer pairs kept (`flow/scan_restitch.tcl`).
+- The clock gates of the three single-port macros move up the ungated
+  branch to an earlier tap, where the macros' inputs and gate enables keep
+  their setup (`flow/macro_clocks.tcl`). The segment table's clocks stay,
+  since its write data arrives late from the solver and its read data
+  reaches its write pins within the cycle.
+- The Vt stage keeps 15 ps of setup in place of 20, which brings the cell
+  leakage below release 1.0's.
+
+The hold repair margin stays at 20 ps: 1% of endpoints lose 10.2 ps or more
+of hold between the estimated and the routed wires at FF. The final timing
+check fails on any endpoint other than a port below 10 ps of hold slack, in
+both modes at SS and FF.
+
+| Hold buffers by class (`make hold-buffers`) | Release 1.1 | Release 1.0 |
+|---|---|---|
+| on scan hops | 621 | 2,761 |
+| on functional register hops | 411 | 666 |
+| on macro inputs | 798 | 2,210 |
+| all, of which HB4xp67 | 1,830, 1,818 | 5,637, none |
+| clock tree buffers and dummy loads | 605 and 219 | 605 and 219 |
+| delay cells by other names, tree cells beyond release 1.0's | none | none |
+
+The integration notes give release 1.1's clock insertion, reference register
+arrivals, port timing and read-back, and list what changed for the chip. The
+input setup margins at SS fell, because the hold delay cells at the input
+pins are slower at SS: m_axis_result_tready keeps 17.0 ps (release 1.0's
+stream inputs 24.7 ps) and the AXI4-Lite inputs 23.3 ps (99.3 ps).
+
+Open at release 1.1:
+
+- Mutants 18, 20 and 24 survive the sign-off mutant run (Known weaknesses).
+- Power, leakage and IR-drop figures rest on the SRAM macros' typical-only
+  Liberty and the stated macro power, so they are estimates, as are the
+  slacks of paths through the macros.
+- Setup at SS is +9.3 ps, against +19.9 ps in release 1.0. The worst path is
+  the labeler's one-cycle loop across two leaves of the pass-one branch
+  (runs/15_release.rst gives the next step).
+- The clock insertion was not lowered (411 and 431 ps at SS), and the
+  segment table's write clocks keep their hold buffers (798 on macro
+  inputs). Their write data pins keep 15.5 to 18.5 ps of setup at SS
+  (release 1.0: 31 to 41 ps), and the enable of quarter 3's write clock gate
+  35.5 ps (release 1.0: 331 ps), since hold repair put HB cells on those
+  paths. Below 40 ps the hold ECO adds no buffer on a pin.
+- The dummy load clkload0 and the solve gate's clock input have the slowest
+  clock tree pins, 75.1 and 98.2 ps at SS (release 1.0: 66.5 and 92.3 ps).
+  No limit applies to tree pins, and the register, latch and macro pins are
+  faster than in release 1.0.
 
 ## Release 1.0
 
-Release 1.0 is commit a31dd83. Run 12 built it from a clean checkout with an
-empty build folder (runs/12_release.rst). `make signoff` rebuilt the
+Release 1.0 is commit a31dd83, built by run 12 from a clean checkout with
+an empty build folder (runs/12_release.rst). `make signoff` rebuilt the
 recovered database and ran the own checks, which all passed. sign-off
 refuses `--release` together with `--record`, so the release bars were run
-by hand on the same build, `signoff run signoff/dru.toml -D
-variant=recovered --release`, which gave SIGNOFF PASS with nothing open and
-both goals met (stripe period and die area). `make views` then built the
-hand-off views and read them back, VIEW READBACK PASS.
+by hand on the same build, which gave SIGNOFF PASS with nothing open and
+both goals met. `make views` read the views back, VIEW READBACK PASS. It
+carried 5,637 hold buffers in 54,234 placed cells. Release 1.0 stays
+buildable from its commit.
+
+## Hand-off views
 
 `make views` writes the views to build/views/, building the recovered
 database first if it is missing:
@@ -78,71 +158,9 @@ database first if it is missing:
 | readback/compare.txt | the views timed in a one-instance top against the block |
 
 The integration notes (doc/integration.rst) describe each view and the
-read-back. On the release layout every port group through the LEF and
-Liberty lies within 1.9 ps of the block's own slack, and the flat top reads
-internal setup and hold exactly as the block alone. Open at the release:
-
-- Mutants 18, 20 and 24 survive the sign-off mutant run (Known weaknesses).
-- Power, leakage and IR-drop figures rest on the SRAM macros' typical-only
-  Liberty and the stated macro power, so they are estimates, as are the
-  slacks of paths through the macros.
-- 5,637 hold buffers, 10.4% of the placed cells. Half are on scan hops, and
-  1,538 of those 1,852 hops would hold without their buffers in the final
-  timing (runs/12_release.rst). They are the first candidate for area and
-  power recovery.
-
-## Hold-buffer recovery (release 1.1, in progress)
-
-Release 1.0 carries 5,637 hold buffers. Run 13 (runs/13_hold_causes.rst)
-measured where they come from on a rebuild of release 1.0 and tried four
-changes at the clock tree stage. Three are in the flow:
-
-- The HB delay cells are free for hold repair from the clock tree on.
-  HB4xp67 gives about 34 ps at FF for 1.4 times the area of a BUFx2, which
-  gives 13.
-- The scan chains are ordered again after the tree, by clock branch and
-  leaf net, with each chain's first and last flops, lockup latch and
-  synchronizer pairs kept (`flow/scan_restitch.tcl`).
-- The clock gates of the three single-port macros move up the ungated
-  branch to an earlier tap, where the macros' inputs and gate enables keep
-  their setup (`flow/macro_clocks.tcl`). The segment table's clocks stay,
-  since its write data arrives late from the solver and its read data
-  reaches its write pins within the cycle.
-
-The hold repair margin stays at 20 ps: 1% of endpoints lose 10.2 ps or more
-of hold between the estimated and the routed wires at FF. The final timing
-check now fails on any endpoint other than a port below 10 ps of hold
-slack, in both modes at SS and FF.
-
-Run 14 (runs/14_recovery_routed.rst) routed the result. A clean checkout of
-6dfc235, the present flow, gave SIGNOFF PASS with 1,830 hold buffers (3.6%
-of 50,425 placed cells, against 5,637 of 54,234), no ECO buffer, every
-endpoint at 10 ps of hold or more, and 7.91 mW in the cells on the
-workload (release 1.0: about 8.0 mW). Its `--record` run renewed
-runs/signoff.csv. The scan shift simulation failed there on a zero-delay
-race that the new chain order exposed; it now gives the flop models 10 ps
-of clock-to-output and passes.
-
-The clock tree check judged five dummy loads (CKINVDCx14) as register clock
-pins, against its own rule, and release 1.0's clock pin slew of 65.4, 41.6
-and 37.5 ps at SS, TT and FF came partly from one of them. Corrected
-(commit f4a71bf), it reads 52.8, 40.7 and 37.5 ps on rebuilt release
-1.0 ahead of the Vt stage and 46.4, 35.6 and 33.9 ps on run 14b. The dummy
-load itself, clkload0, went from 66.5 to 75.1 ps at SS, because its net was
-routed longer through the west end, where the reordered chains turn, and
-the solve gate's clock input beside it from 92.3 to 98.2 ps. Sizing up that
-net's driver (attempt 14c) unbalanced the branches and was taken out.
-
-Run 14b's cell leakage was 221.1 and 29.3 uW at SS and TT, against 221.0
-and 28.8 uW, because the Vt stage, keeping 20 ps of setup, kept a few more
-SLVT cells (3.8% against 3.4%) with setup at +9.3 ps in place of +19.9 ps.
-The stage now keeps 15 ps (commit 90a37ae). Run again on 14b's routed
-database it gives 214.2 and 28.2 uW with setup still at +9.3 ps (run 14d).
-A full `make signoff` with it had not finished when this was written, and
-runs/signoff.csv still holds 14b's figures, so release 1.1 waits for that
-run, a new `--record` run and the release run.
-
-Release 1.0 stays the release, buildable from a31dd83.
+read-back. On release 1.1 every port group through the LEF and Liberty lies
+within 1.9 ps of the block's own slack, and the flat top reads internal
+setup and hold exactly as the block alone.
 
 ## RTL freeze
 
@@ -166,8 +184,9 @@ review or a failing test, given in its commit message.
   any new path from a macro output into logic is sized optimistically.
 - The clock tree holds 10 balance buffers on axil_clk and six delay buffers on
   clk's ungated branch, about 400 ps of insertion at SS. The balance is set at
-  SS, so at FF axil_clk reaches its registers about 20 ps after clk.
-- Hold at FF is the thinnest margin, +10.2 ps in run 14. The hold ECO
+  SS, so at FF axil_clk reaches its registers about 13 ps after clk in
+  release 1.1.
+- Hold at FF is the thinnest margin, +10.2 ps in release 1.1. The hold ECO
   buffers every endpoint below 10 ps, and the final timing check fails on
   any endpoint other than a port below it. This margin is a chosen one. The
   view read-back of `make views` measures how hold inside the block reads at
@@ -177,8 +196,11 @@ review or a failing test, given in its commit message.
   order and polarity, not their hold, which rests on timing alone.
 - The global route and detailed route databases differ from build to build
   of the same inputs, while their DEF (placement, netlist, wiring) and the
-  routing guides are byte for byte the same (run 14). What differs was not
-  found.
+  routing guides are byte for byte the same. The difference is the order of
+  the pin access points that global routing records, and the lists of pins
+  that use them (runs/15_release.rst). The detailed router computes pin
+  access again and reads the guides from the database, which are equal, so
+  the layout does not depend on it.
 - The Liberty views time func mode only, because each output's two arcs are
   conditional on scan_en low.
 - The hold ECO's detailed route walks the whole die however few nets changed
@@ -224,16 +246,18 @@ Vt stage and the hold ECO (`make recover`), then runs `signoff run
 signoff/dru.toml` on the recovered database and the project's own checks
 (floorplan, scan chains, Vt mix, clock tree, timing and hold margin per
 mode and corner, four-state reset simulation, scan shift simulation), and
-fails at the end if any failed. In run 14b, at NUM_CORES = 8 on a 15-core
-machine that also ran a second build, the flow to GDS took 62 minutes
-(detailed route 28), sign-off 20 minutes, and the whole target 2 hours
-10 minutes; a hold ECO that has buffers to route adds 25 to 55 minutes. Each own check has been seen to fail on a
+fails at the end if any failed. In run 15b (release 1.1), at NUM_CORES = 8
+on a 15-core machine with 47 GB, the flow to GDS took 65 minutes (detailed
+route 29, at a peak of 19.7 GB), the Vt stage and the recovered copy 15,
+sign-off 20 and the own checks 32, in all 2 hours 12 minutes. A hold ECO
+that has buffers to route adds 25 to 55 minutes (run 12). `make views`
+takes 12 minutes more. Each own check has been seen to fail on a
 bad input (runs/own_checks_on_bad_inputs.rst). `make signoff-base` judges the routed
 database ahead of the Vt stage. `make signoff SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. sign-off refuses `--release` and `--record` in one run, so a
 release runs `SIGNOFF_ARGS=--release` against the recorded figures.
-`make views` writes the hand-off views and reads them back (see the release
-section). `make clock-gates` runs the bench with the bank clock-gate checker
+`make views` writes the hand-off views and reads them back (see Hand-off
+views). `make clock-gates` runs the bench with the bank clock-gate checker
 bound in (also part of `make ci`), `make hold-buffers` counts the hold
 buffers and clock tree cells of the recovered database, and `make
 hold-causes` measures the macro clocks, the scan and functional hops by
