@@ -484,9 +484,9 @@ differ (block timing on each release's recovered database):
 The chip's tree must balance against the new insertion and count the port
 budgets from the new reference arrivals (Clocks, above). The input setup
 margins at SS are smaller because the hold repair now uses HB delay cells,
-which give about 34 ps at FF but 80 to 100 ps at SS. Each stream and
-AXI4-Lite input that needed hold delay at its pin carries one, and the
-AXI4-Lite write-strobe path to the configuration registers is the worst.
+which give about 34 ps at FF but 80 to 100 ps at SS. The worst input paths
+carry one at the pin: m_axis_result_tready (78 ps at SS) into the result
+FIFO, and s_axil_wstrb[0] (102 ps) into the configuration registers.
 Both margins are still positive with the budgets of these notes, so a chip
 that keeps to them is unaffected.
 
