@@ -7,7 +7,8 @@ PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
 
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# dru128.sv is the derivative's top, which wraps this one.
+export VERILOG_FILES     ?= $(filter-out %/dru128.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 # The flow reads the functional constraints with the scan enable free. The flow copies SDC_FILE, so it finds the mode files by this folder.
 export DRU_CONSTRAINTS    = $(PROJECT_DIR)/constraints
 export SDC_FILE           = $(DRU_CONSTRAINTS)/dru_flow.sdc

@@ -42,9 +42,14 @@ set previous_row [srams_of $block fakeram_256x128 1]
 set quarters [srams_of $block fakeregfile_128x64 4]
 
 # COLUMNS, WEST TO EAST
-# Each column starts at a share of the core width that leaves its channel room for the unit it faces.
+# Each column starts at a share of the core width that leaves its channel room for the unit it faces. A block's configuration may give its own shares for the previous row and the two segment-table columns.
 # The pins of a macro are on its west edge in R0, so MY turns them east.
+set shares {0.16 0.40 0.56}
+if {[info exists ::env(MACRO_COLUMN_SHARES)]} {
+  set shares $::env(MACRO_COLUMN_SHARES)
+}
+lassign $shares previous_share segment_share_even segment_share_odd
 place_column $block $right_rows $core_west MY $core_north
-place_column $block $previous_row [expr {$core_west + 0.16 * $core_width}] MY $core_north
-place_column $block [list [lindex $quarters 0] [lindex $quarters 2]] [expr {$core_west + 0.40 * $core_width}] MY $core_north
-place_column $block [list [lindex $quarters 1] [lindex $quarters 3]] [expr {$core_west + 0.56 * $core_width}] R0 $core_north
+place_column $block $previous_row [expr {$core_west + $previous_share * $core_width}] MY $core_north
+place_column $block [list [lindex $quarters 0] [lindex $quarters 2]] [expr {$core_west + $segment_share_even * $core_width}] MY $core_north
+place_column $block [list [lindex $quarters 1] [lindex $quarters 3]] [expr {$core_west + $segment_share_odd * $core_width}] R0 $core_north

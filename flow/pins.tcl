@@ -49,8 +49,12 @@ set south_count 0
 foreach group $south_groups {
   incr south_count [llength $group]
 }
-set span [expr {$die_width - 2 * $corner_clearance - ([llength $south_groups] - 1) * $group_gap}]
-set south_pitch [expr {$track * floor($span / ($south_count - 1) / $track)}]
+# The pitch is fixed at 18 tracks (0.864 um), so every outline of the block keeps the same pin offsets from the south-west corner.
+set south_pitch [expr {18 * $track}]
+set span [expr {($south_count - 1) * $south_pitch + 2 * $corner_clearance + ([llength $south_groups] - 1) * $group_gap}]
+if {$span > $die_width} {
+  utl::error FLW 702 "pins: the south pins need [format %.2f $span] um of the die's [format %.2f $die_width] um"
+}
 
 set x $corner_clearance
 foreach group $south_groups {

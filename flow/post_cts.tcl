@@ -42,6 +42,10 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 763 "clock tree: $moved register clock pins moved to leaf nets"
+# The moves are made in the database, behind the estimated wires, which timing then refuses (EST-0104) until they are estimated again.
+if {$moved > 0} {
+  estimate_parasitics -placement
+}
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree exists, so every port delay is referred to the mean clock arrival at the registers.

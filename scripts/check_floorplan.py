@@ -7,7 +7,7 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
-parser.add_argument("--config", default=str(Path(__file__).resolve().parent.parent / "flow" / "config.mk"))
+parser.add_argument("--config", action="append", help="flow settings, read in order so that a later file overrides; default flow/config.mk")
 parser.add_argument("--min-utilization", type=float, default=0.50)
 parser.add_argument("--max-utilization", type=float, default=0.62)
 args = parser.parse_args()
@@ -32,12 +32,13 @@ def check(name, passed, detail):
         failures.append(name)
 
 
-def settings(path):
+def settings(paths):
     values = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            values[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
     return values
 
 
@@ -99,7 +100,7 @@ if counts_ok:
                     check("macro overlap", False, f"{first.getName()} and {second.getName()}")
 
 # KEEP-OUTS
-config = settings(args.config)
+config = settings(args.config or [str(Path(__file__).resolve().parent.parent / "flow" / "config.mk")])
 halo_x = round(float(config.get("MACRO_ROWS_HALO_X", "0")) * dbu)
 halo_y = round(float(config.get("MACRO_ROWS_HALO_Y", "0")) * dbu)
 # Rows are cut around each macro by the halo, so no legal cell can enter it. Cells inside are only counted, since a global placement is not yet legal.

@@ -1,5 +1,6 @@
 set form $::env(FORM)
 set views $::env(VIEWS)
+set block_name $::env(BLOCK)
 set out_dir $::env(OUT_DIR)
 
 # COMPARISON
@@ -251,7 +252,7 @@ if {$form eq "block"} {
   }
   set connections {}
   dict for {name width} $widths { lappend connections "    .$name\($name\)" }
-  puts $file "  dru u_dru (\n[join $connections ,\n]\n  );"
+  puts $file "  $block_name u_dru (\n[join $connections ,\n]\n  );"
   puts $file "endmodule"
   close $file
   exit
@@ -263,12 +264,12 @@ if {$form eq "block"} {
 set top_file [file join $out_dir chip_top.v]
 if {$form eq "abstract"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef [file join $views dru.lef]
-  read_liberty -corner $corner [file join $views dru_$corner.lib]
+  read_lef [file join $views $block_name.lef]
+  read_liberty -corner $corner [file join $views ${block_name}_$corner.lib]
   read_verilog $top_file
   link_design chip_top
 } elseif {$form eq "flat"} {
-  read_verilog [file join $views dru.v]
+  read_verilog [file join $views $block_name.v]
   read_verilog $top_file
   link_design chip_top
 } else {
@@ -290,13 +291,13 @@ foreach clock {clk axil_clk} {
 source tests/cases/chip_top.sdc
 # The SPEF is read once, after the loads: sta adds a second reading to the first.
 if {$form eq "flat"} {
-  read_spef -path u_dru [file join $views dru.spef]
+  read_spef -path u_dru [file join $views $block_name.spef]
 }
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops
 set file [open [file join $out_dir $form.$corner.txt] w]
 report_slack $file [expr {$form eq "flat"}]
 if {$form eq "abstract"} {
-  set master [[ord::get_db] findMaster dru]
+  set master [[ord::get_db] findMaster $block_name]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {

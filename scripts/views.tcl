@@ -34,7 +34,7 @@ if {$::env(VIEW) eq "slews"} {
   exit
 }
 source $::env(SLEWS)
-write_timing_model -library_name dru_$::env(CORNER) -cell_name dru $::env(OUT)
+write_timing_model -library_name $::env(BLOCK)_$::env(CORNER) -cell_name $::env(BLOCK) $::env(OUT)
 
 # DERATED CHECKS
 # write_timing_model leaves out set_timing_derate. The chip derates the model's delay arcs itself, but not its setup and hold arcs, so each input's checks would read up to 5% of its clock and data paths better than the block's own timing. The difference between derated and nominal slack is measured per input and added to that input's constraint tables. The input delays count from a reference register's propagated arrival, which the derate also moves, so each slack is taken from the port onwards.

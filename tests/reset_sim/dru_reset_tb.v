@@ -1,5 +1,11 @@
 // Four-state reset check of the disparity refinement unit from an all-X start.
 `timescale 1ns/1ps
+
+// The block under test, dru or dru128
+`ifndef DUT
+`define DUT dru
+`endif
+
 module dru_reset_tb;
 
   // CLOCKS
@@ -48,7 +54,7 @@ module dru_reset_tb;
   wire        rvalid;
   wire [7:0]  scan_out;
 
-  dru dut (
+  `DUT dut (
     .clk                  (clk),
     .axil_clk             (axil_clk),
     .rst_n                (rst_n),

@@ -1,12 +1,15 @@
 #!/bin/sh
 # Usage: tests/reset_sim/run_reset_sim.sh [NETLIST]
 # Runs the reset sequences on the RTL and, when a netlist is given, on that netlist.
+# TOP names the block (dru or dru128), DESIGN_JSON the file that lists its RTL.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${RESET_SIM_OUT:-$root/build/reset_sim}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 plans="both core axil"
+top=${TOP:-dru}
+design_json=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 cd "$root"
 
@@ -19,16 +22,18 @@ module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 BOXES
 
-rtl_files=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$/\1/p' design.json | tr '\n' ' ')
+[ -f "$design_json" ] || { echo "RESET SIM FAIL: $design_json not found"; exit 1; }
+rtl_files=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$/\1/p' "$design_json" | tr '\n' ' ')
+[ -n "$rtl_files" ] || { echo "RESET SIM FAIL: no RTL files in $design_json"; exit 1; }
 yosys -q -l "$out/rtl_yosys.log" -p "
   read_verilog -sv -lib $out/boxes.v models/*.sv;
-  read_slang --top dru --single-unit --ignore-assertions $rtl_files;
+  read_slang --top $top --single-unit --ignore-assertions $rtl_files;
   proc; opt_clean;
-  write_verilog -noattr $out/dru_rtl.v"
+  write_verilog -noattr $out/${top}_rtl.v"
 
 # Cell models use timing checks with delayed signals, which Icarus connects only with specify on.
-iverilog -g2012 -gspecify -o "$out/rtl.vvp" -s dru_reset_tb tests/reset_sim/dru_reset_tb.v \
-  "$out/dru_rtl.v" models/*.sv "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/rtl_compile.log" 2>&1 \
+iverilog -g2012 -gspecify -DDUT=$top -o "$out/rtl.vvp" -s dru_reset_tb tests/reset_sim/dru_reset_tb.v \
+  "$out/${top}_rtl.v" models/*.sv "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/rtl_compile.log" 2>&1 \
   || { grep -v "warning" "$out/rtl_compile.log" | head -n 20; exit 1; }
 
 status=0
@@ -51,7 +56,7 @@ if [ $# -ge 1 ]; then
         "$file" > "$out/$(basename "$file" .v)_$vt.v"
     done
   done
-  iverilog -g2012 -gspecify -o "$out/netlist.vvp" -s dru_reset_tb tests/reset_sim/dru_reset_tb.v \
+  iverilog -g2012 -gspecify -DDUT=$top -o "$out/netlist.vvp" -s dru_reset_tb tests/reset_sim/dru_reset_tb.v \
     "$netlist" models/*.sv "$cells"/asap7sc7p5t_*.v "$out"/asap7sc7p5t_*_L.v "$out"/asap7sc7p5t_*_SL.v \
     "$cells/empty.v" > "$out/netlist_compile.log" 2>&1 \
     || { grep -v "warning" "$out/netlist_compile.log" | head -n 20; exit 1; }

@@ -1,5 +1,11 @@
 // Scan shift check of the disparity refinement unit netlist through all eight chains.
 `timescale 1ns/1ps
+
+// The block under test, dru or dru128
+`ifndef DUT
+`define DUT dru
+`endif
+
 module dru_scan_tb;
 
   localparam CHAINS = 8;
@@ -33,7 +39,7 @@ module dru_scan_tb;
   wire [1:0]  rresp;
   wire        rvalid;
 
-  dru dut (
+  `DUT dut (
     .clk                  (clk),
     .axil_clk             (clk),
     .rst_n                (1'b1),

@@ -1,10 +1,11 @@
 #!/bin/sh
 # Usage: tests/scan_shift/run_scan_shift.sh [NETLIST [CHAINS]]
-# Defaults are the final netlist and the chain order file of the flow's base run.
+# Defaults are the final netlist and the chain order file of the flow's base run. TOP names the block (dru or dru128).
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-results=$root/build/results/asap7/dru/base
+top=${TOP:-dru}
+results=$root/build/results/asap7/$top/base
 netlist=${1:-$results/6_final.v}
 chains=${2:-$results/scan_chains.txt}
 out=${SCAN_SHIFT_OUT:-$root/build/scan_shift}
@@ -31,7 +32,7 @@ for vt in R L SL; do
 done
 
 # SIMULATION
-iverilog -g2012 -gspecify -I "$out" -o "$out/scan.vvp" -s dru_scan_tb tests/scan_shift/dru_scan_tb.v \
+iverilog -g2012 -gspecify -DDUT=$top -I "$out" -o "$out/scan.vvp" -s dru_scan_tb tests/scan_shift/dru_scan_tb.v \
   "$netlist" models/*.sv "$out"/asap7sc7p5t_*_R.v "$out"/asap7sc7p5t_*_L.v "$out"/asap7sc7p5t_*_SL.v \
   "$cells/empty.v" > "$out/compile.log" 2>&1 \
   || { grep -v "warning" "$out/compile.log" | head -n 20; echo "SCAN SHIFT FAIL: compile"; exit 1; }
