@@ -57,6 +57,10 @@
    "tb/dru_tb.sv"
   ],
   "inc": [],
+  "defines": [
+   "DRU_TOP=dru",
+   "DRU_SEG_DEPTH=64"
+  ],
   "data": [],
   "seconds": 40,
   "plusargs": [

@@ -1,5 +1,15 @@
 // Self-checking top-level testbench of the disparity refinement unit.
 `timescale 1ns/1ps
+
+// BLOCK UNDER TEST
+// Each block's design JSON names its top and table depth as bench defines.
+`ifndef DRU_TOP
+`define DRU_TOP dru
+`endif
+`ifndef DRU_SEG_DEPTH
+`define DRU_SEG_DEPTH 64
+`endif
+
 module dru_tb;
   import dru_model_pkg::*;
 
@@ -22,7 +32,7 @@ module dru_tb;
   localparam logic [31:0] STATUS_NEXT_CFG  = 32'h10;
   localparam logic [31:0] STATUS_RESTART   = 32'h20;
 
-  localparam int SEG_DEPTH = 64;
+  localparam int SEG_DEPTH = `DRU_SEG_DEPTH;
   localparam int STRIPE_CYCLES_MAX = 90112;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXIL_RESET_CYCLES = 8;
@@ -124,7 +134,7 @@ module dru_tb;
   logic        rvalid;
   logic        rready = 0;
 
-  dru dut (
+  `DRU_TOP dut (
     .clk                  (clk),
     .axil_clk             (axil_clk),
     .rst_n                (rst_n),
@@ -1220,10 +1230,20 @@ module dru_tb;
   endfunction
 
   // WORKLOAD
+  function automatic int unfilled_pixels(dru_model m);
+    int count;
+    count = 0;
+    foreach (m.pass2_words[i]) begin
+      if (m.pass2_words[i][11:0] == INVALID) count++;
+    end
+    return count;
+  endfunction
+
   task automatic test_workload();
     scene_t s;
     dru_model first;
     dru_model measured;
+    dru_model other_depth;
     dru_model short_start;
     int serial_first;
     int serial_measured;
@@ -1248,6 +1268,18 @@ module dru_tb;
              first.filled, measured.filled);
     $display("workload: measured stripe has %0d roots, %0d solved in full, %0d overflow pixels beside labeled ones",
              measured.stats.roots, measured.stats.roots_solved, measured.stats.overflow_beside_label);
+
+    // The other depth is taken from the model alone, on the measured stripe's own maps.
+    other_depth = new(SEG_DEPTH == 128 ? 64 : 128);
+    other_depth.configure(measured.width, measured.rows, measured.lr_max, measured.link_max, measured.fit_max);
+    other_depth.left_map = measured.left_map;
+    other_depth.right_map = measured.right_map;
+    other_depth.run();
+    $display("FIGURE unfilled_pixels %0d", unfilled_pixels(measured));
+    $display("workload: measured stripe at depth %0d, %0d pixels unlabeled and %0d unfilled", SEG_DEPTH,
+             measured.unlabeled, unfilled_pixels(measured));
+    $display("workload: measured stripe at depth %0d in the model alone, %0d pixels unlabeled and %0d unfilled",
+             other_depth.seg_depth, other_depth.unlabeled, unfilled_pixels(other_depth));
 
     apply_config(first);
     enable_block();
@@ -2299,6 +2331,7 @@ module dru_tb;
     int serial_third;
     logic [31:0] status;
     dru_model m;
+    int pitch;
 
     scenario_begin("width and thresholds written during the next stripe's prefetch");
     reg_write(ADDR_WIDTH, 48);
@@ -2341,11 +2374,12 @@ module dru_tb;
     scenario_begin("large sums followed by small segments in the same entries");
     models = {};
     m = scenes.blank_stripe(1280, 16, 8, 4095);
+    pitch = (1280 - 300) / SEG_DEPTH;
     for (int y = 0; y < 16; y++) begin
       for (int x = 300; x < 1280; x++) begin
         int segment;
-        segment = (x - 300) / 15;
-        scenes.paint(m, x, y, (segment % 2 == 0 ? 3000 : 3500) + 2 * ((x - 300) % 15) + y);
+        segment = (x - 300) / pitch;
+        scenes.paint(m, x, y, (segment % 2 == 0 ? 3000 : 3500) + 2 * ((x - 300) % pitch) + y);
       end
     end
     m.run();
@@ -2626,11 +2660,13 @@ module dru_tb;
     int labels;
     int members;
     int blind;
+    int width;
     fold_tally tally;
 
     // The stripes put pairs of labels of one root behind 0 to 6 other roots in label order, and
     // runs of such labels, so the fold bypass, its stall and the plain read each occur many times.
     scenario_begin("fold of labels of one root at every issue spacing");
+    width = 32 + SEG_DEPTH;   // a full table in row 0 from x = 30
     tally = new;
     labels = 0;
     members = 0;
@@ -2640,7 +2676,7 @@ module dru_tb;
       cost = 1 + groups[g].len();
       for (int k = 0; k < groups[g].len(); k++) cost += groups[g].getc(k) - "0";
       if (labels + cost > SEG_DEPTH) begin
-        models.push_back(scenes.fold_stripe(96, stripe_groups));
+        models.push_back(scenes.fold_stripe(width, stripe_groups));
         stripe_groups = {};
         labels = 0;
       end
@@ -2648,7 +2684,7 @@ module dru_tb;
       labels += cost;
       members += groups[g].len();
     end
-    models.push_back(scenes.fold_stripe(96, stripe_groups));
+    models.push_back(scenes.fold_stripe(width, stripe_groups));
 
     foreach (models[k]) begin
       tally.add(models[k]);

@@ -1,10 +1,12 @@
 #!/bin/sh
 # Usage: tests/clock_gates/run_clock_gates.sh [BUILD_DIR]
-# RTL_DIR names a folder to take the RTL files from in place of rtl/, such as a changed copy.
+# DESIGN_JSON names the block's design description (default design.json), whose RTL files, top
+# and bench defines are built. RTL_DIR names a folder to take the RTL files from in place of rtl/,
+# such as a changed copy.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${1:-$root/build/clock_gates}
+design_json=${DESIGN_JSON:-design.json}
 rtl_dir=${RTL_DIR:-rtl}
 seconds=120
 cd "$root"
@@ -17,6 +19,41 @@ fail() {
 command -v verilator > /dev/null 2>&1 || fail "verilator not found"
 command -v python3 > /dev/null 2>&1 || fail "python3 not found"
 command -v timeout > /dev/null 2>&1 || fail "timeout not found"
+[ -f "$design_json" ] || fail "$design_json not found"
+
+# DESIGN DESCRIPTION
+# Bench defines may be given as NAME=VALUE strings or as an object.
+read_design() {
+  python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+defines = bench.get("defines") or []
+if isinstance(defines, str):
+    defines = [defines]
+if isinstance(defines, dict):
+    defines = [name if value is None else "%s=%s" % (name, value) for name, value in defines.items()]
+fields = {
+    "top": [design["top"]],
+    "rtl": [sys.argv[3] + name[3:] if name.startswith("rtl/") else name for name in design["files"]],
+    "inc": ["-I" + folder for folder in (design.get("inc") or []) + (bench.get("inc") or [])],
+    "bench_top": [bench["top"]],
+    "bench_files": bench["files"],
+    "defines": ["-D" + define for define in defines],
+}
+print(" ".join(fields[sys.argv[2]]))
+' "$design_json" "$1" "$rtl_dir"
+}
+
+top=$(read_design top) || fail "top not read from $design_json"
+rtl_files=$(read_design rtl) || fail "RTL list not read from $design_json"
+inc_dirs=$(read_design inc) || fail "include folders not read from $design_json"
+bench_top=$(read_design bench_top) || fail "bench top not read from $design_json"
+bench_files=$(read_design bench_files) || fail "bench files not read from $design_json"
+defines=$(read_design defines) || fail "bench defines not read from $design_json"
+echo "block $top from $design_json, bench $bench_top $defines"
+
+out=${1:-$root/build/clock_gates/$top}
 mkdir -p "$out" || fail "cannot create $out"
 out=$(cd "$out" && pwd)
 
@@ -31,12 +68,7 @@ endmodule
 MODEL
 
 # SOURCES
-rtl_files=$(python3 -c '
-import json, sys
-for name in json.load(open("design.json"))["files"]:
-    print(sys.argv[1] + name[3:] if name.startswith("rtl/") else name)
-' "$rtl_dir") || fail "RTL list not read from design.json"
-for file in $rtl_files tb/dru_model_pkg.sv tb/dru_tb.sv tests/clock_gates/dru_gate_check.sv; do
+for file in $rtl_files $bench_files tests/clock_gates/dru_gate_check.sv; do
   [ -f "$file" ] || fail "$file not found"
 done
 
@@ -48,8 +80,8 @@ verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
   -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  --Mdir "$out/obj" -o bench --top-module dru_tb -I"$rtl_dir" -Itb \
-  "$out/icg_model.sv" models/*.sv $rtl_files tb/dru_model_pkg.sv tb/dru_tb.sv \
+  --Mdir "$out/obj" -o bench --top-module "$bench_top" $defines -I"$rtl_dir" -Itb $inc_dirs \
+  "$out/icg_model.sv" models/*.sv $rtl_files $bench_files \
   tests/clock_gates/dru_gate_check.sv > "$out/build.log" 2>&1 \
   || { grep "%Error" "$out/build.log" | head -n 20; fail "build, see $out/build.log"; }
 [ -x "$out/obj/bench" ] || fail "no bench binary"
