@@ -183,19 +183,21 @@ views: recover
 # VIEW READ-BACK
 # A one-instance top times the block from its views, once through LEF and Liberty and once flat from the netlist and SPEF, against the block's own timing. sta reads the flat form, because openroad's read_spef -path does not annotate below the instance.
 READBACK = $(VIEWS)/readback
+NOTES_dru    = doc/integration.rst
+NOTES_dru128 = doc/dru128_integration.rst
 
 view-readback:
 	rm -rf $(READBACK)
 	mkdir -p $(READBACK)
 	for corner in slow fast; do \
-		BLOCK=$(BLOCK) FORM=block CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef \
+		BLOCK=$(BLOCK) NOTES=$(NOTES_$(BLOCK)) FORM=block CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) ODB=$(RECOVERED)/6_final.odb SPEF=$(RECOVERED)/6_final.spef \
 			$(RUN_OPENROAD) scripts/view_readback.tcl > $(READBACK)/block.$$corner.log 2>&1 || exit 1; \
-		BLOCK=$(BLOCK) FORM=abstract CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) FLOW_HOME=$(FLOW_HOME) \
+		BLOCK=$(BLOCK) NOTES=$(NOTES_$(BLOCK)) FORM=abstract CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) FLOW_HOME=$(FLOW_HOME) \
 			$(RUN_OPENROAD) scripts/view_readback.tcl > $(READBACK)/abstract.$$corner.log 2>&1 || exit 1; \
-		BLOCK=$(BLOCK) FORM=flat CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) FLOW_HOME=$(FLOW_HOME) \
+		BLOCK=$(BLOCK) NOTES=$(NOTES_$(BLOCK)) FORM=flat CORNER=$$corner VIEWS=$(VIEWS) OUT_DIR=$(READBACK) FLOW_HOME=$(FLOW_HOME) \
 			sta -exit -no_splash -no_init scripts/view_readback.tcl > $(READBACK)/flat.$$corner.log 2>&1 || exit 1; \
 	done
-	BLOCK=$(BLOCK) FORM=compare VIEWS=$(VIEWS) OUT_DIR=$(READBACK) tclsh scripts/view_readback.tcl > $(READBACK)/compare.txt; \
+	BLOCK=$(BLOCK) NOTES=$(NOTES_$(BLOCK)) FORM=compare VIEWS=$(VIEWS) OUT_DIR=$(READBACK) tclsh scripts/view_readback.tcl > $(READBACK)/compare.txt; \
 		status=$$?; cat $(READBACK)/compare.txt; exit $$status
 
 # HOLD BUFFERS

@@ -14,7 +14,10 @@ Ports
 -----
 
 The module has one parameter, SEG_DEPTH (64 to 128, default 64). Ports are
-listed in the order of the module header.
+listed in the order of the module header. The derivative block ``dru128`` has
+exactly these ports, in the same order, and no parameter. It holds one ``dru``
+at SEG_DEPTH = 128, so everything below applies to it with a depth of 128, and
+its PARAMS register reads 128.
 
 .. list-table::
    :header-rows: 1

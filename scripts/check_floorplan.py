@@ -177,6 +177,31 @@ out_of_order = [(first, second) for first, second in zip(south, south[1:])
 check("south pin order", not out_of_order and not wrong_side,
       "left, right, result, AXI4-Lite, LSB first west to east" + (f", broken at {out_of_order[0]}" if out_of_order else ""))
 
+# SOUTH PIN OFFSETS
+# The fabric below the block is wired once for every outline, so each south pin keeps its offset from the south-west corner: 6 um of clearance, 18 M5 tracks (0.864 um) from pin to pin and 6 um between interfaces, on the M5 track grid.
+groups = [stream("s_axis_left"), stream("s_axis_right"), stream("m_axis_result")]
+group_sizes = [len(ports(group)) for group in groups]
+group_sizes.append(len(south) - sum(group_sizes))
+expected = []
+position = 6.0
+for size in group_sizes:
+    for _ in range(size):
+        expected.append(0.012 + 0.048 * round((position - 0.012) / 0.048))
+        position += 0.864
+    position += 6.0 - 0.864
+moved = []
+for name, x in zip(south, expected):
+    where, low = places.get(name, (None, None))
+    if where != "south":
+        continue
+    bterm = block.findBTerm(name)
+    box = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()][0]
+    centre = (box.xMin() + box.xMax()) / 2 / dbu
+    if abs(centre - x) > 0.001:
+        moved.append(f"{name} at {centre:.3f} um, wanted {x:.3f}")
+check("south pin offsets", not moved and len(south) == 211,
+      f"{len(south)} pins from {expected[0]:.3f} to {expected[-1]:.3f} um" + (f", {len(moved)} moved ({moved[0]})" if moved else ""))
+
 # LAYERS
 check("signal layers", config.get("MIN_ROUTING_LAYER") == "M2" and config.get("MAX_ROUTING_LAYER") == "M7",
       f"{config.get('MIN_ROUTING_LAYER')} to {config.get('MAX_ROUTING_LAYER')}")

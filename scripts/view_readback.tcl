@@ -1,6 +1,7 @@
 set form $::env(FORM)
 set views $::env(VIEWS)
 set block_name $::env(BLOCK)
+set notes_file [expr {[info exists ::env(NOTES)] ? $::env(NOTES) : "doc/integration.rst"}]
 set out_dir $::env(OUT_DIR)
 
 # COMPARISON
@@ -51,13 +52,13 @@ if {$form eq "compare"} {
   set failures 0
 
   # The top counts its port budgets from the arrivals in the integration notes, which must be this layout's
-  set notes [open doc/integration.rst]
+  set notes [open $notes_file]
   set text [read $notes]
   close $notes
   foreach corner {slow fast} code {SS FF} {
     foreach clock {clk axil_clk} {
       if {![regexp "\\* - $clock\\n\\s+- $code\\n\\s+- (\\d+) ps\\n\\s+- (\\d+) ps" $text -> early late]} {
-        puts "VIEW READBACK FAIL: no early and late arrival of $clock at $code in doc/integration.rst"
+        puts "VIEW READBACK FAIL: no early and late arrival of $clock at $code in $notes_file"
         exit 1
       }
       lassign [dict get $insertion $corner $clock] block_early block_late
@@ -277,13 +278,13 @@ if {$form eq "abstract"} {
 }
 
 # Early and late arrival that the port budgets count from, from the integration notes
-set notes [open doc/integration.rst]
+set notes [open $notes_file]
 set text [read $notes]
 close $notes
 set code [dict get {slow SS fast FF} $corner]
 foreach clock {clk axil_clk} {
   if {![regexp "\\* - $clock\\n\\s+- $code\\n\\s+- (\\d+) ps\\n\\s+- (\\d+) ps" $text -> early late]} {
-    error "no early and late arrival of $clock at $code in doc/integration.rst"
+    error "no early and late arrival of $clock at $code in $notes_file"
   }
   set ::clock_early($clock) $early
   set ::clock_late($clock) $late

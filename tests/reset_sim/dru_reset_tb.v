@@ -2,8 +2,8 @@
 `timescale 1ns/1ps
 
 // The block under test, dru or dru128
-`ifndef DUT
-`define DUT dru
+`ifndef DRU_TOP
+`define DRU_TOP dru
 `endif
 
 module dru_reset_tb;
@@ -54,7 +54,7 @@ module dru_reset_tb;
   wire        rvalid;
   wire [7:0]  scan_out;
 
-  `DUT dut (
+  `DRU_TOP dut (
     .clk                  (clk),
     .axil_clk             (axil_clk),
     .rst_n                (rst_n),

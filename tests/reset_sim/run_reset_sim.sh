@@ -32,7 +32,7 @@ yosys -q -l "$out/rtl_yosys.log" -p "
   write_verilog -noattr $out/${top}_rtl.v"
 
 # Cell models use timing checks with delayed signals, which Icarus connects only with specify on.
-iverilog -g2012 -gspecify -DDUT=$top -o "$out/rtl.vvp" -s dru_reset_tb tests/reset_sim/dru_reset_tb.v \
+iverilog -g2012 -gspecify -DDRU_TOP=$top -o "$out/rtl.vvp" -s dru_reset_tb tests/reset_sim/dru_reset_tb.v \
   "$out/${top}_rtl.v" models/*.sv "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/rtl_compile.log" 2>&1 \
   || { grep -v "warning" "$out/rtl_compile.log" | head -n 20; exit 1; }
 
@@ -56,7 +56,7 @@ if [ $# -ge 1 ]; then
         "$file" > "$out/$(basename "$file" .v)_$vt.v"
     done
   done
-  iverilog -g2012 -gspecify -DDUT=$top -o "$out/netlist.vvp" -s dru_reset_tb tests/reset_sim/dru_reset_tb.v \
+  iverilog -g2012 -gspecify -DDRU_TOP=$top -o "$out/netlist.vvp" -s dru_reset_tb tests/reset_sim/dru_reset_tb.v \
     "$netlist" models/*.sv "$cells"/asap7sc7p5t_*.v "$out"/asap7sc7p5t_*_L.v "$out"/asap7sc7p5t_*_SL.v \
     "$cells/empty.v" > "$out/netlist_compile.log" 2>&1 \
     || { grep -v "warning" "$out/netlist_compile.log" | head -n 20; exit 1; }

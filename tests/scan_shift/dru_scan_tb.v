@@ -2,8 +2,8 @@
 `timescale 1ns/1ps
 
 // The block under test, dru or dru128
-`ifndef DUT
-`define DUT dru
+`ifndef DRU_TOP
+`define DRU_TOP dru
 `endif
 
 module dru_scan_tb;
@@ -39,7 +39,7 @@ module dru_scan_tb;
   wire [1:0]  rresp;
   wire        rvalid;
 
-  `DUT dut (
+  `DRU_TOP dut (
     .clk                  (clk),
     .axil_clk             (clk),
     .rst_n                (1'b1),

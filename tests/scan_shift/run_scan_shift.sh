@@ -32,7 +32,7 @@ for vt in R L SL; do
 done
 
 # SIMULATION
-iverilog -g2012 -gspecify -DDUT=$top -I "$out" -o "$out/scan.vvp" -s dru_scan_tb tests/scan_shift/dru_scan_tb.v \
+iverilog -g2012 -gspecify -DDRU_TOP=$top -I "$out" -o "$out/scan.vvp" -s dru_scan_tb tests/scan_shift/dru_scan_tb.v \
   "$netlist" models/*.sv "$out"/asap7sc7p5t_*_R.v "$out"/asap7sc7p5t_*_L.v "$out"/asap7sc7p5t_*_SL.v \
   "$cells/empty.v" > "$out/compile.log" 2>&1 \
   || { grep -v "warning" "$out/compile.log" | head -n 20; echo "SCAN SHIFT FAIL: compile"; exit 1; }
