@@ -1,5 +1,6 @@
 name,figure,value
 dru,bench_stripe_cycles,84426
+dru,bench_unfilled_pixels,67
 dru,cell_area_um2,7442.92
 dru,core_area_um2,21611.1
 dru,die_area_um2,22978.1
