@@ -162,7 +162,7 @@ rail applies to the block alone, and the chip's own drop above M9 adds to it.
 Hand-off views
 --------------
 
-``make views`` writes the views to build/views/ from the recovered database,
+``make views`` writes the views to build/views/dru/ from the recovered database,
 which is the database that is signed off. Each Liberty view is written in a
 session with only its own corner loaded, so the fast view keeps the fast
 clock-to-output times.

@@ -1060,3 +1060,55 @@ segment-table read word ahead of the fold adder (b311cb8) and ahead of the
 moment adder (a737f6a). The outline above was sized from the first layout of
 the frozen RTL (run 06). A later RTL change needs a reason from a report, a
 review or a failing test, given in its commit message.
+
+
+Derivative dru128
+-----------------
+
+``dru128`` is the same block with the segment table at the planned depth of
+128 entries. Its top module, ``dru128``, holds one ``dru`` of the frozen RTL
+at SEG_DEPTH = 128 and has exactly dru's ports, clocks, resets, modes and
+interface rules, so every rule of this specification applies with a depth of
+128. PARAMS reads 128.
+
+What the depth changes:
+
+- The equivalence table holds 128 entries, and entry e keeps a root of up to
+  7 bits. Each lookup gains one 2:1 level, and a merge compares all 128
+  entries. The labeler's one-cycle loop is the path that gets longer.
+- The segment-table macros use all 128 words, where dru leaves the upper half
+  unused.
+- A full table is 128 allocated labels in one stripe. The fold and the solve
+  walk up to 128 segments, which is the budget of the stripe-period table at
+  the top of this document.
+- Labels, the previous-row word and the result word keep their widths, since
+  7 bits already cover 128 labels.
+
+The workload run measures the stripe period of dru128 as 86,794 cycles (2.12
+cycles a pixel) in RTL simulation, with all 128 labels roots, each solved in
+full, and 2,090 overflow pixels beside labeled ones. That is 3.7% under the
+target of 90,112. dru measures 84,426 cycles on its own workload.
+
+A deeper table labels more of the surviving pixels, which then enter plane
+fits. On dru128's workload stripe, 3,959 surviving pixels stay unlabeled at
+128 entries and 19,282 at 64. The invalid pixels left unfilled barely move
+(67 at either depth on that stripe), because an invalid pixel takes the fill
+label of the nearest labeled pixel to its left, and each row of the workload
+has one. The unlabeled count at 64 on that stripe comes from the reference
+model alone.
+
+The first synthesis of dru128 gave 54,201 cells and 7,858 flops, against
+49,128 and 7,404 for dru. The equivalence table and its lookups account for
+nearly all of the difference (runs/16_dru128_first_pass.rst).
+
+The outline was sized by dru's rule from dru128's own first layout after
+global routing, whose standard cells, taps and macros took 12,080 um². At 54%
+and 2:1 that gives a core of 211.68 × 105.84 um inside the 2.16 um margin, and
+a die of 216.00 × 110.16 um (23,795 um²). dru128 does not fit dru's outline,
+so the chip reserves its own. The macros keep dru's order, orientation and
+stacking against the north edge. The previous-row column keeps dru's
+distance from the west core edge, and the two segment-table columns keep
+theirs from the east edge, so the 3.24 um of extra width goes to the labeler
+between them. The south pins keep dru's order, their 0.864 um pitch and their
+offsets from the south-west corner (6.012 to 202.860 um), so the fabric's
+wiring to the block is the same. The west pins keep their order and places.

@@ -98,3 +98,36 @@ mutant stays a survivor.
 
 Not run on a bad input: the leakage report and the drop map, which judge
 nothing, and the feed-point generator, whose output sign-off reads.
+
+With dru128 (run 16) one check was added and three now take the block, and each was shown failing once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - South pin offsets in the floorplan check (check_floorplan.py)
+     - run 16b's floorplan database with s_axis_right_tdata[3] moved two M5
+       tracks (0.096 um) east
+     - fails 1 of 41: ``south pin offsets FAIL ... 1 moved
+       (s_axis_right_tdata[3] at 44.076 um, wanted 43.980)``. The same
+       check passes on dru's release 1.1 floorplan database and on run 16b's.
+   * - Bank clock-gate check with the block's design JSON
+     - dru128 with the pass-one gate enable tied to 1 in a copy of the RTL,
+       and a design JSON that does not exist
+     - fails: CLOCK GATES FAIL with 307,204 pass1_gate errors, which shows
+       that the checker bound into dru reaches the instance inside dru128,
+       and ``CLOCK GATES FAIL: designs/missing.json not found``
+   * - Labeler loop report (labeler_loop.tcl)
+     - a database that does not exist, and a copy of dru's placed release
+       database with the seven root_top flops deleted
+     - fails: ``FLW-0821 labeler loop: cannot read ...`` and ``FLW-0822
+       labeler loop: no flop matches root_top``, exit 1. On an unplaced
+       dru128 floorplan it stops with FLW-0826 (loop flop not placed).
+   * - Hold-buffer trace (hold_trace.tcl)
+     - a SPEF name that does not exist, and CORNER=ss
+     - fails: ``FLW-0831 hold trace: SPEF file ... not found`` and
+       ``FLW-0832 hold trace: CORNER must be slow, fast or typical``, exit 1.
+       The errors for a target that matches nothing were not reached on a
+       bad input.

@@ -5,7 +5,10 @@ checks the left disparity map of the stereo matcher against the right map,
 labels the connected segments of the surviving pixels, fits a plane to each
 segment and fills the invalid pixels from it, in two passes over each 32-row
 stripe. It is one flat ASAP7 block (`dru`) at 1.0 GHz with seven SRAM macros,
-three AXI4-Stream ports and an AXI4-Lite register interface.
+three AXI4-Stream ports and an AXI4-Lite register interface. Its derivative
+`dru128`, the same block with the segment table at the planned 128 entries,
+is built beside it and has been through a first full pass (see Derivative
+dru128). dru stays as released.
 
 ![Routed layout, standard cells coloured by Vt: RVT blue, LVT orange, SLVT red; macros grey; fill dark](doc/images/routed.png)
 
@@ -143,8 +146,8 @@ buildable from its commit.
 
 ## Hand-off views
 
-`make views` writes the views to build/views/, building the recovered
-database first if it is missing:
+`make views` writes the views to build/views/BLOCK/, building the recovered
+database first if it is missing. dru's are:
 
 | File | Contents |
 |---|---|
@@ -213,14 +216,15 @@ review or a failing test, given in its commit message.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file, top `dru` |
+| rtl/ | SystemVerilog RTL, one module per file, tops `dru` and `dru128` |
+| designs/ | design description of dru128 (dru's is design.json) |
 | models/ | behavioural models of the three SRAM macro kinds |
-| tb/ | reference model and self-checking testbench `dru_tb` |
+| tb/ | reference model and self-checking testbench `dru_tb`, for both blocks |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | OpenROAD-flow-scripts configuration and our Tcl hooks |
 | scripts/ | floorplan, Vt-mix, timing, bump-plan and picture scripts |
-| signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, ports and registers, design review |
+| signoff/ | sign-off configuration of each block, locked limits and open items |
+| doc/ | specification, ports and registers, integration notes of each block, design review |
 | runs/ | run table and run records |
 
 ## Tools
@@ -232,35 +236,52 @@ off.
 
 ## Commands
 
+Every target acts on one block, `BLOCK=dru` (the default) or `BLOCK=dru128`,
+and `ci` and `signoff` take both blocks in turn. Each block's results go
+under build/results/asap7/BLOCK/.
+
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the testbench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the bank clock-gate check, the flow through global placement with the
-floorplan, Vt-mix and placement timing checks, and `signoff run --early` on the
-placed database.
+For each block it runs the testbench, coverage and mutants through `signoff
+run --only lock,design,bench,coverage,mutants`, the bank clock-gate check,
+the flow through global placement with the floorplan, scan, Vt-mix and
+placement timing checks, and `signoff run --early` on the placed database.
+On a clean clone of the dru128 work (run 16) it took 45 minutes for both
+blocks, with a detailed route running beside it.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, runs the
-Vt stage and the hold ECO (`make recover`), then runs `signoff run
-signoff/dru.toml` on the recovered database and the project's own checks
-(floorplan, scan chains, Vt mix, clock tree, timing and hold margin per
+`make signoff` rebuilds every stage of each block from a clean checkout to
+GDS, runs the Vt stage and the hold ECO (`make recover`), then runs `signoff
+run signoff/BLOCK.toml` on the recovered database and the project's own
+checks (floorplan, scan chains, Vt mix, clock tree, timing and hold margin per
 mode and corner, four-state reset simulation, scan shift simulation), and
-fails at the end if any failed. In run 15b (release 1.1), at NUM_CORES = 8
-on a 15-core machine with 47 GB, the flow to GDS took 65 minutes (detailed
-route 29, at a peak of 19.7 GB), the Vt stage and the recovered copy 15,
-sign-off 20 and the own checks 32, in all 2 hours 12 minutes. A hold ECO
-that has buffers to route adds 25 to 55 minutes (run 12). `make views`
-takes 12 minutes more. Each own check has been seen to fail on a
-bad input (runs/own_checks_on_bad_inputs.rst). `make signoff-base` judges the routed
-database ahead of the Vt stage. `make signoff SIGNOFF_ARGS=--record` renews
-runs/signoff.csv. sign-off refuses `--release` and `--record` in one run, so a
-release runs `SIGNOFF_ARGS=--release` against the recorded figures.
-`make views` writes the hand-off views and reads them back (see Hand-off
-views). `make clock-gates` runs the bench with the bank clock-gate checker
-bound in (also part of `make ci`), `make hold-buffers` counts the hold
-buffers and clock tree cells of the recovered database, and `make
-hold-causes` measures the macro clocks, the scan and functional hops by
-clock branch, and the estimated against the routed hold slack. Stage targets: `make synth`, `floorplan`,
-`place`, `cts`, `route`, `finish`. Build results go under build/, which may
-be a link to a cache folder.
+fails at the end if any failed. An own check that fails counts as open where
+signoff/pending lists it as `own/BLOCK/CHECK`, as sign-off treats its own
+pending rows. The blocks are built one after the other, since two detailed
+routes at once would need about 42 of the machine's 47 GB. In run 15b
+(release 1.1), at NUM_CORES = 8 on a 15-core machine with 47 GB, dru took 2
+hours 12 minutes: the flow to GDS 65 minutes (detailed route 29, at a peak of
+19.7 GB), the Vt stage and the recovered copy 15, sign-off 20 and the own
+checks 32. dru128's times are in runs/16_dru128_first_pass.rst. A hold ECO
+that has buffers to route adds 25 to 55 minutes (runs 12 and 16b). `make
+views` takes 12 minutes more. Each own check has been seen to fail on a bad
+input (runs/own_checks_on_bad_inputs.rst).
+
+`make signoff-block BLOCK=...` signs off one block, and `make signoff-base`
+judges its routed database ahead of the Vt stage. `make signoff
+SIGNOFF_ARGS=--record` renews runs/signoff.csv. sign-off refuses `--release`
+and `--record` in one run, so a release runs `SIGNOFF_ARGS=--release` against
+the recorded figures. `make views` writes the hand-off views and reads them
+back (see Hand-off views). `make clock-gates` runs the bench with the bank
+clock-gate checker bound in (also part of `make ci`), `make hold-buffers`
+counts the hold buffers and clock tree cells of the recovered database, and
+`make hold-causes` measures the macro clocks, the scan and functional hops by
+clock branch, and the estimated against the routed hold slack. `make
+labeler-loop` reports the labeler loop's slack, leaves and clock arrivals at
+placement, after the tree and routed, `scripts/hold_trace.tcl` finds the hold
+buffers on the segment-table write paths and the result TREADY input and the
+endpoints they serve, and `make unit-sizes` gives cells, flops and area by
+unit of both blocks from a hierarchical synthesis. Stage targets: `make
+synth`, `floorplan`, `place`, `cts`, `route`, `finish`. Build results go
+under build/, which may be a link to a cache folder.
