@@ -398,3 +398,77 @@ cover the three methods that the plan did not name.
        the stage. The next three paths, in the solver, keep 15.1 to 15.3 ps
        in the worst-path report of run 15a. Leakage 214.2 / 28.2 uW at SS /
        TT.
+
+Review of the dru128 derivative plan
+------------------------------------
+
+The plan for dru128 was read against the requirements, the budgets and the
+records of release 1.1. These held: the period at 128 entries (about 4,900
+cycles between the passes, 86,900 a stripe), the workload's fill of 128
+entries with every label a root, the growth of cells and area at the first
+synthesis, the RTL widths at 128 (8-bit allocation counters, 7-bit labels and
+macro addresses), IR drop, the SLVT headroom and the chain length (about 981
+flops). Four faults were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - 32
+     - With only the depth and the DUT's name changed, two testbench runs
+       fail at 128. The config run's large-sums stripe paints 15-pixel
+       segments from x = 300, which is 66 segments and not a full table, and
+       the fold run's 96-pixel stripe packs 112 labels from x = 30, past the
+       end of row 0.
+     - high
+     - One testbench serves both blocks. The DUT's module and the depth come
+       from each block's bench defines, and each depth-dependent stimulus is
+       derived from SEG_DEPTH: segments (1280 − 300) / SEG_DEPTH wide and a
+       fold stripe of 32 + SEG_DEPTH pixels, both unchanged at 64.
+     - All twelve runs pass at 128 (stripe period 86,794 cycles). dru's
+       twelve logs at 64 equal the previous bench's line for line, apart from
+       three added workload lines, the finish line's source line and run
+       times. With the old values at 128 the config and fold runs fail on
+       their own stimulus checks.
+   * - 33
+     - The loop rule was judged on placed timing with ideal clocks, which
+       cannot see the 81 ps that the loop lost to skew at 64, and it let a
+       loop placed at −40 ps go on. One leaf cannot hold the 769 table flops
+       whose reads feed the loop.
+     - high
+     - The loop is judged after the tree with propagated clocks, at +15 ps or
+       more at SS. A placed slack short of the skew cost measured after the
+       first tree plus 15 ps calls for the RTL change.
+     - ``make labeler-loop`` in run 16b: +66.4 ps placed with ideal
+       clocks, +44.3 ps after the tree (skew cost 18.7 ps, so the placed
+       slack clears the 33.7 ps that would call for the RTL change), +20.5 ps
+       on the recovered database. Launch and capture leaves and arrivals are
+       in runs/16_dru128_first_pass.rst.
+   * - 34
+     - dru's outline came from its layout after global routing. Sizing dru128
+       from synthesis at 54% gives a core smaller than dru's, and the routed
+       block would sit near 58%.
+     - medium
+     - dru128's outline is sized from its own first layout after global
+       routing, by dru's rule.
+     - Run 16a at the plan's 220.32 × 110.16 um held 12,080 um² of cells,
+       taps and macros after global routing, which gives a die of
+       216.00 × 110.16 um. Run 16b on that outline reads 54.0% at
+       sign-off, with no overflow at global route. A die-area goal of
+       23,795 um² holds the outline.
+   * - 35
+     - At about 220 × 110 um dru128 cannot take dru's slot, and past 221.5 um
+       of width the pin script changed the south pitch, so every south pin
+       would move.
+     - medium
+     - The chip reserves dru128's own outline. The pin script fixes the south
+       pitch at 0.864 um, and the south pins keep dru's order and offsets
+       from the south-west corner.
+     - The floorplan check's south pin offsets on both blocks (fails on a pin
+       moved by two tracks), and the pins section of the dru128 integration
+       notes. dru's floorplan database is byte-identical to release 1.1's.

@@ -224,3 +224,21 @@ reached.
      - 0
      - 0
      - 11,475 (53.1%)
+   * - 16a (dru128, plan's outline 220.32 × 110.16 um)
+     - 0535459
+     - global route, outline sized from it; no overflow
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 12,080 (52.8%)
+   * - 16b (dru128, derived outline 216.00 × 110.16 um, make signoff-block SIGNOFF_ARGS=--record)
+     - 2abac1b
+     - sign-off, SIGNOFF PASS (28 checks, goals pass, record written), own checks, views and read-back pass
+     - +1.8
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 11,996 (54.0%)

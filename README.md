@@ -62,6 +62,44 @@ synth_cells, every cell of the synthesized netlist, in runs/signoff.csv), of
 which 45,223 are neither buffers nor ties (the size check's count, which it
 holds to 1.5 times the plan). Both are within 1.5 times 50,000.
 
+## Derivative dru128
+
+dru128 is dru with the segment table at the planned 128 entries. Its top
+`dru128` holds the frozen RTL at SEG_DEPTH = 128, with exactly dru's ports,
+pin order, pin offsets from the south-west corner, clocks and modes, in its
+own outline of 216.00 × 110.16 um, sized from its first layout after global
+routing (runs/16_dru128_first_pass.rst). Its first full pass, run 16b at
+commit 2abac1b, went to GDS through the Vt stage and the ECO, and `signoff
+run signoff/dru128.toml` gave **SIGNOFF PASS** (28 checks, with the die-area
+and stripe-period goals; the record was written by that run, not compared).
+Every own check passed on it (floorplan, scan chains, Vt mix, clock tree at SS, TT and FF, timing and hold margin in both modes at SS and FF, reset and scan shift simulations, clock gates), `make views` gave VIEW READBACK PASS, and `make hold-buffers` counted 1,899 hold buffers. dru128 is not released: its release 2.0 follows as
+the next job, once its outline has joined the locked limits. Picture:
+doc/images/dru128_routed.png.
+
+| Figure (recovered database, SS unless noted) | dru128, run 16b | dru, release 1.1 |
+|---|---|---|
+| Stripe period, full table | 86,794 cycles (2.12 a pixel) | 84,426 cycles |
+| Unlabeled / unfilled pixels on dru128's workload stripe | 3,959 / 67 (at 64 entries, model: 19,282 / 67) | - |
+| Setup, func / shift | +1.8 / +242.3 ps | +9.3 / +238.9 ps |
+| Hold at FF / SS | +10.9 / +38.5 ps | +10.2 / +41.4 ps |
+| Labeler loop | +20.5 ps | +9.3 ps |
+| Port skew | 13.9 ps | 17.7 ps |
+| Synthesized / placed cells | 54,201 / 55,057 | 49,128 / 50,425 |
+| Hold buffers (scan, functional, macro) | 1,899 (518, 453, 928); 1,972 by any name | 1,830 (621, 411, 798) |
+| Clock skew / mean insertion, clk | 63.8 / 424 ps (SS), 30.4 / 241 ps (FF) | 43.7 / 411 ps (SS) |
+| Clock pin slew SS / TT / FF | 62.1 / 50.3 / 44.8 ps | 46.4 / 35.6 / 33.9 ps |
+| SLVT / RVT | 3.1% / 96.5% | 3.6% / 96.0% |
+| Static IR drop VDD / VSS | 1.83% / 1.81% | 1.67% / 1.52% |
+| Power on the workload (macros estimated) | 44.53 mW | 43.58 mW |
+| Cell leakage SS / TT | 208.5 / 26.7 uW | 214.2 / 28.2 uW |
+| Die, utilization | 23,795 um², 54.0% | 22,978 um², 53.1% |
+
+Open on dru128: setup at SS is +1.8 ps on a segment-table write-data pin
+behind three hold buffers, and the clock pin slew is above release 1.1's at
+every corner, worst at the previous-row macro's clock pin. Mutants 16 and 94
+survive on dru128's configuration (Known weaknesses). The run record gives
+the next step for each.
+
 ## Release 1.1
 
 Release 1.1 is commit ae83c0b. Run 15b built it from a clean checkout with
@@ -182,6 +220,17 @@ review or a failing test, given in its commit message.
   already holds high (24). The own clock-gate check (`make clock-gates`)
   catches 20, but the sign-off mutant run cannot use it, since its bench may
   not reach inside the design. The same check passes with 24.
+- On dru128's configuration two other mutants survive, within the bar (29 of
+  30 and 19 of 20 caught): the test enable of quarter 3's write clock gate
+  inverted (16), which leaves that clock running while the macro's own write
+  enable still gates every write, and the reset of the control's solve_start
+  flop stuck at 0 (94), which only a core reset shorter than the specified 16
+  cycles, landing as pass one ends, could show. No test at the pins reaches
+  either.
+- On dru128 the ECO stage routes the whole block again once it inserts
+  anything (about 30 minutes), because rerouting only the touched nets
+  stopped on a pin without access point (DRT-1231) that the ECO had not
+  touched (run 16b).
 - Synthesis maps the adders after the segment-table macros as if the macro
   output arrived at time 0. The RTL now registers the macro words first, but
   any new path from a macro output into logic is sized optimistically.
@@ -248,7 +297,7 @@ For each block it runs the testbench, coverage and mutants through `signoff
 run --only lock,design,bench,coverage,mutants`, the bank clock-gate check,
 the flow through global placement with the floorplan, scan, Vt-mix and
 placement timing checks, and `signoff run --early` on the placed database.
-On a clean clone of the dru128 work (run 16) it took 45 minutes for both
+On a clean clone of the dru128 work (run 16) it took 46 minutes for both
 blocks, with a detailed route running beside it.
 
 `make signoff` rebuilds every stage of each block from a clean checkout to
