@@ -376,8 +376,10 @@ estimates.
 The clock pin slew is worse than release 1.1's at every corner. Its worst
 pin is the previous-row macro's clock pin, whose gate the macro clock hook
 moves to an earlier tap. The tree pins read 92.5 ps at SS on the solve gate's
-clock input. The full reroute of the ECO also rerouted the clock nets, and
-the slew of the routed database before the ECO was not measured.
+clock input. The routed database before the Vt stage and the ECO reads the
+same at SS (62.1 ps at that pin, clk skew 64.0 ps), so the ECO's full
+reroute, which also rerouted the clock nets, did not raise it. Why that pin
+is slower than on dru was not traced.
 
 Worst paths
 -----------
@@ -492,9 +494,9 @@ Next steps
   final wires.
 - TREADY (+8.5 ps): register m_axis_result_tready's fanout nearer its pin,
   or pull the FIFO's output register toward the south edge.
-- Clock pin slew: measure it on the routed database before the ECO, to see
-  whether the full reroute or the earlier tap of the previous-row macro's
-  gate raised it, and size that gate's driver if the tap does.
+- Clock pin slew (62.1 ps at SS on the previous-row macro's clock pin):
+  trace the gate's output net and the tap it hangs on, and size the gate or
+  its tap's driver.
 - Slew on routed wires: give the flow's repair a slew margin, so that a net
   like top_label[1]'s branch is split before routing and the ECO's full
   reroute is not needed.
@@ -508,5 +510,5 @@ Not run
 Equivalence of dru's netlist was not needed, since no RTL changed. dru was
 not signed off again: its build inputs changed only where its floorplan
 and global placement databases stay byte-identical to release 1.1's, and the
-ECO stage inserts nothing on it. The slew, skew and insertion figures at TT
-and FF for the routed database before the ECO were not measured.
+ECO stage inserts nothing on it. The clock tree figures of the routed
+database before the ECO were measured at SS only.
