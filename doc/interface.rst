@@ -207,6 +207,12 @@ TLAST differs from (x = W−1), on the left stream in either pass or on the righ
 stream, sets the sticky STATUS.TLAST_ERR and is otherwise processed as usual.
 Result TLAST is 1 exactly on x = W−1 in both passes.
 
+TLAST is checked when a beat leaves its input skid, not at its handshake. The
+beat can wait there for a long time while the result sink stalls, or, for the
+left stream, while its right row is incomplete, or, for the right stream,
+while no half of the ping-pong is free. Right beats that a stop discards from
+the skid are dropped before the row writer and are not checked.
+
 
 Handshakes
 ----------
@@ -223,21 +229,23 @@ and TREADY are both high.
 - No port accepts a transfer while the logic behind it is in reset (see
   Resets).
 
-Left TREADY is high only in pass one or pass two of a stripe, and only while
-the result FIFO has room for all beats in flight. In pass one it is also low
-while the right row that the next left pixel needs is incomplete. It is low
-between the passes and while the block is idle. In pass two the left source
+Each input TREADY is high while the two-beat skid at its pin has room. Left
+TREADY also needs a pass that still wants beats, so it is low between the
+passes and while the block is idle. Right TREADY also needs run to be 1 or
+the beat to belong to the stripe in progress. In pass two the left source
 sends the stripe's pass-one results, W × R words in raster order.
 
-Right TREADY is high while the right-row writer has a free half of the
-ping-pong and either run is 1 or the beat belongs to the stripe in progress.
-The writer holds up to two complete rows, and the right stream can run two
-rows ahead of the left, into the next stripe.
+A left beat waits in the skid until the result FIFO has room for its result
+and, in pass one, until the right row that it needs is complete. A right beat
+waits there until the right-row writer has a free half of the ping-pong. The
+writer holds up to two complete rows, and the right stream can run two rows
+ahead of the left, into the next stripe.
 
 Two rules avoid deadlock:
 
 - The right source must send row y without waiting for left beats of row y,
-  because left TREADY waits for that right row.
+  because left beats of row y wait in the skid for that right row, and left
+  TREADY stays low once the skid is full.
 - The result sink must not wait for further input before it takes a result,
   because the left stream is throttled by the room in the 32-word result FIFO.
 
@@ -330,12 +338,14 @@ and BRESP and RRESP are always OKAY.
      - 0 idle, 1 pass one and its drain, 2 fold and solve, 3 pass two and its
        drain.
    * - TLAST_ERR
-     - Set by any input beat with a wrong TLAST. Cleared by writing 1.
+     - Set by any input beat with a wrong TLAST as the beat leaves its input
+       skid. Cleared by writing 1.
    * - NEXT_CFG
      - The right-row writer holds a configuration copy for a stripe whose pass
-       one has not started. It rises in the cycle of the copy and falls one
-       cycle after that stripe's pass one starts, so it can read 1 together
-       with PHASE = 1 for one cycle.
+       one has not started. It is set at the clk edge at which the stripe's
+       first right beat leaves the input skid, and falls one cycle after that
+       stripe's pass one starts, so it can read 1 together with PHASE = 1 for
+       one cycle.
    * - RESTART
      - ENABLE is 1 but the streams wait for ENABLE to be written 0 and then 1
        after a core reset.
@@ -380,18 +390,22 @@ Requests that meet
        stripe
      - The stripe in progress keeps its shadow configuration. The write applies
        from the first stripe whose configuration is copied after the write
-       lands. The copy is made when that stripe's first right beat leaves the
-       input skid for the row buffer, which can be up to a row after the
-       beat's handshake, and NEXT_CFG rises in that cycle. While NEXT_CFG is
-       1, the next stripe already has its copy and the write applies to the
-       stripe after it.
+       lands. The copy is made, and NEXT_CFG is set, at the clk edge at which
+       that stripe's first right beat leaves the input skid for the row
+       buffer. That is the edge after the beat's handshake when the writer can
+       take it at once (a half free and no copy held for a stripe whose pass
+       one has not started), and later otherwise. While NEXT_CFG is 1, the
+       next stripe already has its copy and the write applies to the stripe
+       after it.
    * - Configuration write landing at the same clk edge as the copy
      - The copy takes the values from before the write. The write applies to
        the stripe after.
    * - TLAST_ERR clear and a detected TLAST error in the same clk cycle
-     - The error wins and TLAST_ERR stays 1. A wrong beat accepted a few cycles
-       before the clear may be detected after it. The flag is cleared reliably
-       only while both inputs are idle.
+     - The error wins and TLAST_ERR stays 1. A wrong beat handshaken before
+       the clear is detected when it leaves its skid (see TLAST), which can be
+       after the clear. A clear is reliable while STATUS reads BUSY 0 and
+       NEXT_CFG 0 and both inputs are idle. With NEXT_CFG 1, right beats can
+       still wait in the skid for the next stripe.
    * - ENABLE written 0 during a stripe
      - The stripe in progress finishes. Right beats and the copy of any later
        stripe are discarded at once, including a first right beat accepted at
@@ -404,8 +418,8 @@ Requests that meet
        needed before it has been written is forwarded from the write path.
    * - Right-row ping-pong, writer and reader
      - The writer fills the free half while the consistency check reads the
-       other. A half is freed when the reader has finished its row, and left
-       TREADY waits for the row it needs.
+       other. A half is freed when the reader has finished its row, and a left
+       beat waits in its skid for the row it needs.
    * - Read of STATUS or a counter while it changes
      - The read returns the value just before its accepting edge.
    * - ENABLE written 1 while RESTART is 1
@@ -496,9 +510,15 @@ falls when it is done. No stripe starts after the write of ENABLE = 0 has
 landed, even one whose configuration copy was already held. To start again, write ENABLE = 1 and restart both
 sources at the first pixel of a stripe.
 
-After a core reset alone, the stripe that was in progress is lost. Read
-STATUS. When RESTART is 1, write ENABLE = 0 and then ENABLE = 1. Then restart
-both sources at the first pixel of the lost stripe.
+After a core reset alone, the stripe that was in progress is lost, and so are
+the results still in the result FIFO, including the tail of a stripe that is
+already done and counted in STRIPES. Read STATUS. When RESTART is 1, write
+ENABLE = 0 and then ENABLE = 1. Then restart both sources at the first pixel
+of the first stripe whose last result was not taken.
+
+A source restarts at a stripe's first pixel from its own reset. AXI4-Stream
+lets a source withdraw a beat on offer only in its reset, and after a stop or
+a core reset the block refuses the beat that was on offer.
 
 After an AXI4-Lite reset alone, the registers hold their reset values and
 ENABLE is 0. Feed the stripe in progress to its end, rewrite the

@@ -50,17 +50,20 @@ cycles a pixel over a full-width stripe with a full segment table, or 454.5
 Mpixel/s at 1.0 GHz, which is 1.85 times the rate the product needs.
 
 A full stripe holds 1280 × 32 = 40,960 pixels, and 2.2 cycles a pixel allows
-90,112 cycles a stripe. Both passes take one pixel a cycle. Together they cost
-81,920 cycles and leave 8,192 cycles for the fold, the solve and the
-turnarounds.
+90,112 cycles a stripe. Both passes take one pixel a cycle, except that pass
+one loses five cycles at the start of every second row from row 2 on, 75
+cycles a full stripe. Right row y+2 can only be written into the half that row
+y frees, a few cycles after row y's last left pixel has read it, and loading a
+row takes W cycles. Together the passes cost 81,995 cycles and leave 8,117
+cycles for the fold, the solve and the turnarounds.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Pass one, 40,960 pixels
-     - 40,960
+   * - Pass one, 40,960 pixels, 15 rows waiting 5 cycles
+     - 41,035
    * - Pass two, 40,960 pixels
      - 40,960
    * - Fold, 128 labels at two reads and one write each
@@ -70,13 +73,13 @@ turnarounds.
    * - Pipeline drains and phase changes
      - about 300
    * - Planned stripe period
-     - about 87,100
+     - about 87,200
    * - Target
      - 90,112
 
 The planned period is 2.13 cycles a pixel, 3% under the target. The fold and
 the solve together must finish within 5,500 cycles for 128 roots, which keeps
-2,692 cycles for the turnarounds. The budget holds only if the first right rows
+2,617 cycles for the turnarounds. The budget holds only if the first right rows
 of the next stripe are loaded during pass two (see Flow control) and the next
 pass one can start at once.
 
@@ -194,8 +197,9 @@ Fill labels
 A pixel that fails the check carries a fill label so that pass two can find a
 plane for it:
 
-- If a pixel to its left in the same row holds a label, it takes the label
-  field of the nearest such pixel as stored, not looked up again, with lv = 1.
+- If a pixel to its left in the same row survived with a label (lv = 1), it
+  takes the label field of the nearest such pixel as stored, not looked up
+  again, with lv = 1.
 - Otherwise, if y > 0 and the top neighbour has lv = 1, it takes the top
   neighbour's label field as stored, with lv = 1. The top neighbour may itself
   carry a fill label.
@@ -503,24 +507,29 @@ Flow control
 The pipelines run free, with a valid bit on each stage, and are not stalled
 from downstream:
 
-- Each stream input is registered in a skid at its pin before any logic.
-  The TREADYs and the result TDATA, TVALID and TLAST come straight from
-  flops.
+- Each stream input is registered in a two-beat skid at its pin before any
+  logic. The TREADYs and the result TDATA, TVALID and TLAST come straight from
+  flops. Each input TREADY is high while its skid has room (left: in a pass
+  that still needs beats, right: while run is 1 or the beat belongs to the
+  stripe in progress).
 - Results go through a 32-word FIFO built from flops. Each left beat makes
-  one result in either pass. A left beat is therefore taken only while the
-  FIFO has room for all beats already in flight. The credit loop (TREADY
-  flop, skid, pipeline and FIFO write) must stay shorter than 32 beats. A
-  sink that does not stall then does not slow the left stream.
+  one result in either pass. A left beat therefore leaves the skid for the
+  pipeline only while the FIFO has room for every beat already in flight. The
+  credit loop (skid, pipeline, FIFO and result handshake) must stay shorter
+  than 32 beats. A sink that does not stall then does not slow the left
+  stream.
 - The right stream runs ahead through the ping-pong. The right-row writer fills
   the free half five pixels a word, while the consistency check reads the other
   half. A half is freed when the last left pixel of its row has read it.
 - The writer can hold two complete rows. With back-to-back stripes it loads
   rows 0 and 1 of the next stripe during the solve and pass two, and the next
   pass one loses no cycles waiting for them.
-- In pass one, left TREADY is low while the right row that the next left pixel
-  needs is incomplete. xR depends on the data and can reach any pixel of the
-  row up to x, and the whole row must be in. Left TREADY is also low between the
-  passes.
+- In pass one, a left beat waits in the skid until the right row that it
+  needs is complete. xR depends on the data and can reach any pixel of the
+  row up to x, and the whole row must be in. If the left source starts before
+  the right row is in, the first stripe after idle counts that wait, up to
+  one row load, in its period, which stays within the target.
+- Left TREADY is low between the passes.
 
 The right-row read address is word xR / 5, formed by the constant multiply
 (xR × 1639) >> 13, which is exact for xR < 1280. The remainder selects the lane
@@ -548,9 +557,12 @@ passes that use them then agree on the width. The beat can wait in the skid
 for up to a row after its handshake at the port, while both halves of the
 ping-pong are full, and much longer for short stripes, where the first beat of
 a stripe two ahead waits until the next stripe's pass one has started. The copy
-point is therefore shown by STATUS.NEXT_CFG. It rises in
-the cycle of the copy and reads 1 while the writer holds a copy for a stripe
-whose pass one has not started. A register write that lands before NEXT_CFG
+point is therefore shown by STATUS.NEXT_CFG. The copy is made, and NEXT_CFG
+is set, at the clk edge at which the stripe's first right beat leaves the
+skid. That is the edge after the beat's handshake when the writer can take it
+at once (a half free and no copy held for a stripe whose pass one has not
+started). NEXT_CFG reads 1 while the writer holds a copy for a stripe whose
+pass one has not started. A register write that lands before NEXT_CFG
 rises applies to that stripe, and one that lands later applies to the stripe
 after. A write completed before the stripe's first right beat is sent always
 applies to it.
@@ -605,6 +617,11 @@ flops have no asynchronous one.
      - All of the above. After release ENABLE is 0, armed sets at once and
        RESTART reads 0.
      -
+
+A core reset loses the results still in the result FIFO, including the tail
+of a stripe that is already done and counted in STRIPES. The sources then
+restart at the first pixel of the first stripe whose last result was not
+taken.
 
 SRAM contents are not cleared. The reset clears the state that makes them
 readable instead (the ping-pong flags, the allocation counter and the
@@ -728,9 +745,10 @@ applied to the internal part of the path.
 
 About 540 ps covers an input buffer and a short wire, provided each stream
 input is registered within about 20 um of its pin. Each stream output comes
-from a flop beside its pin. The clock latency of an output flop comes out of the
-output budget. Input hold is checked with zero outside delay, and the stream
-inputs need hold delay of about the clock latency at their skid flops.
+from a flop beside its pin. Every port delay counts from the clock arrival at
+the register nearest the mean arrival, so the clock latency inside the block
+does not come out of these budgets. Input hold is checked with zero outside
+delay from that arrival. The integration notes give the reference arrivals.
 
 
 Clock gating
