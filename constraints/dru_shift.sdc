@@ -29,8 +29,9 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # MODE
-# Shift mode holds the scan enable high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+# Shift mode holds every scan flop's SE at 1, so each flop takes its scan input. The case is set on the flops' own pins and not on scan_en, because OpenSTA passes no clock through a clock gate whose SE is held at 1, and the registers and macros behind the gates would be left untimed. scan_en stays free and is timed into the gates' SE pins.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

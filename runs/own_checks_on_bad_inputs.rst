@@ -131,3 +131,22 @@ With dru128 (run 16) one check was added and three now take the block, and each 
        ``FLW-0832 hold trace: CORNER must be slow, fast or typical``, exit 1.
        The errors for a target that matches nothing were not reached on a
        bad input.
+
+The final timing check now also fails on any unconstrained endpoint, and it
+reads each mode's SDC exactly as sign-off does. It was shown failing once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Unconstrained endpoints in final timing (final_timing.tcl)
+     - the shift SDC as it stood before the case moved to the scan flops' SE
+       pins (``set_case_analysis 1`` on scan_en), on dru's global placement
+       of the run 17 rebuild, shift mode at SS
+     - fails: ``unconstrained shift slow: 11923 endpoints (11239 register
+       pins, 677 macro pins, 7 ports)``, scan_out[1] to [7] among them,
+       exit 1. With the mended SDC the same database reads 0 endpoints in
+       both modes. Slack at global placement is not judged, since the clock
+       nets are not yet buffered.

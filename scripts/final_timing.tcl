@@ -17,18 +17,6 @@ if {$spef ne ""} {
 set ::clock_tree_built 1
 read_sdc constraints/dru_$mode.sdc
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which leaves every gated flop untimed in shift mode. The case is moved from scan_en to the scan flops' own SE pins, so the gates pass the clock.
-if {$mode eq "shift"} {
-  set flop_scan_enables {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDF* [[[$pin instance] cell] name]]} {
-      lappend flop_scan_enables $pin
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $flop_scan_enables
-  set_false_path -from [get_ports scan_en]
-}
 if {$spef ne ""} {
   read_spef $spef
 } else {
@@ -37,7 +25,45 @@ if {$spef ne ""} {
 
 # CONSTRAINTS
 report_units
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops
+with_output_to_variable setup_messages {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops
+}
+puts $setup_messages
+
+# UNCONSTRAINED ENDPOINTS
+# The SDC is read exactly as sign-off reads it, and every register, macro and port endpoint must be timed in each mode.
+set unconstrained_count 0
+set unconstrained {}
+set listing 0
+foreach line [split $setup_messages "\n"] {
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> unconstrained_count]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> pin_name]} {
+    lappend unconstrained $pin_name
+  } else {
+    set listing 0
+  }
+}
+# An endpoint on a cell other than a macro is a register, latch or clock gate pin.
+set register_pins 0
+set macro_pins 0
+set port_pins 0
+foreach pin_name $unconstrained {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    incr port_pins
+  } elseif {[string match fake* [[[$pin instance] cell] name]]} {
+    incr macro_pins
+  } else {
+    incr register_pins
+  }
+}
+foreach pin_name [lrange $unconstrained 0 9] {
+  puts "unconstrained $mode $corner: $pin_name"
+}
+puts [format "unconstrained %s %s: %d endpoints (%d register pins, %d macro pins, %d ports)" \
+  $mode $corner $unconstrained_count $register_pins $macro_pins $port_pins]
+set unconstrained_failed [expr {$unconstrained_count > 0 || [llength $unconstrained] != $unconstrained_count}]
 
 # WORST PATHS
 report_checks -path_delay max -group_path_count 5 -format end
@@ -73,4 +99,4 @@ foreach item [lrange $short_endpoints 0 9] {
 }
 puts [format "hold margin %s %s: %d endpoints other than ports below %.1f ps of hold slack" \
   $mode $corner [llength $short_endpoints] $hold_bar]
-exit [expr {$setup_wns < 0 || $hold_wns < 0 || [llength $short_endpoints] > 0}]
+exit [expr {$setup_wns < 0 || $hold_wns < 0 || [llength $short_endpoints] > 0 || $unconstrained_failed}]
