@@ -7,7 +7,11 @@ entries. It is delivered as a hard block with the same views as dru, named
 loads are exactly dru's, so everything in the Flandreau-DRU integration notes
 applies to it, except for the outline, the clock arrivals and the view
 read-back, which are given here. These notes describe the first full pass
-of dru128 (run 16b), which is not signed off.
+of dru128 (run 16b), which is not released. Run 17b rebuilt the same layout
+and signed it off with the shift constraints that time every register:
+shift mode reads +242.3 ps of setup at SS and +10.9 ps of hold at FF, and
+scan_en into the clock gates' SE pins +435.5 ps of setup at SS and +288.1 ps
+of hold at FF.
 
 Outline and pins
 ----------------

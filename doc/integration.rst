@@ -122,6 +122,18 @@ and output budget against clk. The scan flops have an inverting output, so the
 data at scan_out is the shifted data inverted once for each flop of the chain.
 In func mode scan_en must be held at 0.
 
+dru_shift.sdc sets the case of shift mode on the scan flops' SE pins and
+leaves scan_en free, timed into the clock gates' SE pins against its 2.0 ns
+budget. OpenSTA passes no clock through a clock gate whose SE is held at 1,
+so a case on scan_en itself would leave every register and macro behind the
+gates untimed. A chip that times the block flat in shift mode must set its
+case the same way.
+
+On release 1.1's layout with these constraints (run 17a), shift mode reads
++238.9 ps of setup at SS, on rst_n's bounded path into its synchronizer, and
++10.2 ps of hold at FF. scan_en into the gates' SE pins reads +534.6 ps of
+setup at SS and +285.6 ps of hold at FF.
+
 Pins
 ----
 

@@ -12,7 +12,7 @@ dru,period_ns,1
 dru,power_mw,43.584
 dru,setup_slack_ns,0.009278
 dru,synth_cells,49128
-dru,timed_endpoints,31144
+dru,timed_endpoints,31159
 dru,wire_length_um,254695
 dru128,bench_stripe_cycles,86794
 dru128,bench_unfilled_pixels,67
@@ -27,5 +27,5 @@ dru128,period_ns,1
 dru128,power_mw,44.5343
 dru128,setup_slack_ns,0.001755
 dru128,synth_cells,54201
-dru128,timed_endpoints,32962
+dru128,timed_endpoints,32977
 dru128,wire_length_um,281727

@@ -242,3 +242,21 @@ reached.
      - 0
      - 0
      - 11,996 (54.0%)
+   * - 17a (dru, rebuilt from an empty build folder, shift constraints that time every register, make signoff-block)
+     - 833de99
+     - sign-off, SIGNOFF PASS (29 checks, record compared), own checks, views and read-back pass
+     - +9.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 11,475 (53.1%)
+   * - 17b (dru128, the same on run 16b's flow)
+     - 833de99
+     - sign-off, SIGNOFF PASS (29 checks, record compared), own checks, views and read-back pass
+     - +1.8
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 11,996 (54.0%)

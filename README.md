@@ -22,6 +22,13 @@ tree, timing and hold margin per mode and corner, four-state reset
 simulation, scan shift simulation, clock gates, view read-back) all pass.
 signoff/pending is empty.
 
+Run 17 rebuilt release 1.1 from an empty build folder with the present shift
+constraints, which time every register and macro pin in shift mode (release
+1.1's timed only the registers on ungated clock branches there). It gave
+SIGNOFF PASS and every own check passed. Each recorded figure equals release
+1.1's, except that the timed endpoints gained the fifteen clock gates' SE
+pins (runs/17_shift_constraints.rst).
+
 ## Targets and results
 
 Recovered databases of run 15b (release 1.1) and run 12 (release 1.0).
@@ -31,8 +38,8 @@ are estimates.
 | Target | Requirement | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|
 | Stripe period, 1280 × 32, full segment table | at most 90,112 cycles (2.2 a pixel) | 84,426 cycles (2.06 a pixel) | 84,426 cycles | testbench `+test=workload`, frozen RTL a737f6a |
-| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +9.3 ps (func), +238.9 ps (shift) | +19.9 ps, +238.9 ps | sign-off |
-| Hold at FF and SS | slack ≥ 0 | +10.2 ps (FF), +41.4 ps (SS) | +10.4 ps, +18.2 ps | sign-off |
+| Setup at SS (0.63 V, 100 C), 1.0 ns, 5% OCV, 30 ps uncertainty | slack ≥ 0 | +9.3 ps (func), +238.9 ps (shift, every register, run 17a) | +19.9 ps, +238.9 ps (shift, ungated registers only) | sign-off |
+| Hold at FF and SS, func and shift | slack ≥ 0 | +10.2 ps (FF), +41.4 ps (SS), both modes (run 17a) | +10.4 ps, +18.2 ps | sign-off |
 | Hold margin, every endpoint but ports, func and shift, SS and FF | at least 10 ps (chosen margin) | 0 endpoints below | not checked | own script |
 | Port budgets (stream 400/450 ps, AXI4-Lite 1.0 ns) | met, port skew within limits | met, port skew 17.7 ps | met, 21 ps | sign-off |
 | Placed standard cells | about 50,000 | 50,425 (taps, fill and decap excluded) | 54,234 | sign-off |
@@ -47,7 +54,7 @@ are estimates.
 | Standard-cell leakage, SS / TT | below release 1.0's (release 1.1) | 214.2 / 28.2 uW | 221.0 / 28.8 uW | own script |
 | Power on the workload | below release 1.0's (release 1.1) | 43.58 mW, of which macros 35.68 mW (estimate), cells 7.91 mW | 43.68 mW, macros 35.68 mW | sign-off |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | same | sign-off |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS (29 checks, goals and record included), every own check and the view read-back pass | same (29 checks) | runs 15b and 12 |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS (29 checks, goals and record included), every own check and the view read-back pass; again with the present shift constraints | same (29 checks) | runs 15b, 17a and 12 |
 
 Release 1.0's clock pin slew is the corrected clock tree check on a rebuild
 of release 1.0 (run 14). The check had counted five dummy loads as register
@@ -72,15 +79,19 @@ routing (runs/16_dru128_first_pass.rst). Its first full pass, run 16b at
 commit 2abac1b, went to GDS through the Vt stage and the ECO, and `signoff
 run signoff/dru128.toml` gave **SIGNOFF PASS** (28 checks, with the die-area
 and stripe-period goals; the record was written by that run, not compared).
-Every own check passed on it (floorplan, scan chains, Vt mix, clock tree at SS, TT and FF, timing and hold margin in both modes at SS and FF, reset and scan shift simulations, clock gates), `make views` gave VIEW READBACK PASS, and `make hold-buffers` counted 1,899 hold buffers. dru128 is not released: its release 2.0 follows as
+Every own check passed on it (floorplan, scan chains, Vt mix, clock tree at SS, TT and FF, timing and hold margin in both modes at SS and FF, reset and scan shift simulations, clock gates), `make views` gave VIEW READBACK PASS, and `make hold-buffers` counted 1,899 hold buffers. Run 17b rebuilt it from
+an empty build folder with the present shift constraints, which time every
+register in shift mode: SIGNOFF PASS (29 checks, the record compared with run
+16b's figures), every own check passed, and every figure below is unchanged.
+dru128 is not released: its release 2.0 follows as
 the next job, once its outline has joined the locked limits. Picture:
 doc/images/dru128_routed.png.
 
-| Figure (recovered database, SS unless noted) | dru128, run 16b | dru, release 1.1 |
+| Figure (recovered database, SS unless noted) | dru128, runs 16b and 17b | dru, release 1.1 and run 17a |
 |---|---|---|
 | Stripe period, full table | 86,794 cycles (2.12 a pixel) | 84,426 cycles |
 | Unlabeled / unfilled pixels on dru128's workload stripe | 3,959 / 67 (at 64 entries, model: 19,282 / 67) | - |
-| Setup, func / shift | +1.8 / +242.3 ps | +9.3 / +238.9 ps |
+| Setup, func / shift (shift: every register, run 17) | +1.8 / +242.3 ps | +9.3 / +238.9 ps |
 | Hold at FF / SS | +10.9 / +38.5 ps | +10.2 / +41.4 ps |
 | Labeler loop | +20.5 ps | +9.3 ps |
 | Port skew | 13.9 ps | 17.7 ps |
@@ -255,6 +266,12 @@ review or a failing test, given in its commit message.
   the layout does not depend on it.
 - The Liberty views time func mode only, because each output's two arcs are
   conditional on scan_en low.
+- scan_en reaches its loads through a chain of a dozen buffers that repair
+  built for slew alone, since the flow's SDC leaves scan_en free under a
+  false path. It arrives at the farthest clock gates about 2.2 ns after the
+  pin at SS, and shift setup there is still +435 ps or more (run 17). The
+  scan flops' SE pins sit on the same chain, and no mode times them, because
+  scan_en is constant within each.
 - The hold ECO's detailed route walks the whole die however few nets changed
   (run 11: 23 minutes on 8 threads for 20 buffers).
 - The flow's own IR report at the final stage (5.7%) feeds the grid from
@@ -303,8 +320,9 @@ blocks, with a detailed route running beside it.
 `make signoff` rebuilds every stage of each block from a clean checkout to
 GDS, runs the Vt stage and the hold ECO (`make recover`), then runs `signoff
 run signoff/BLOCK.toml` on the recovered database and the project's own
-checks (floorplan, scan chains, Vt mix, clock tree, timing and hold margin per
-mode and corner, four-state reset simulation, scan shift simulation), and
+checks (floorplan, scan chains, Vt mix, clock tree, timing, hold margin and
+unconstrained endpoints per mode and corner, four-state reset simulation, scan
+shift simulation), and
 fails at the end if any failed. An own check that fails counts as open where
 signoff/pending lists it as `own/BLOCK/CHECK`, as sign-off treats its own
 pending rows. The blocks are built one after the other, since two detailed
